@@ -1,0 +1,807 @@
+===========================
+Penticton-NSE specification
+===========================
+
+Penticton-NSE is the neural speech enhancer of the headset SoC. Every 4 ms hop the audio DSP sends one frame of
+128 INT8 band features, and the block returns an INT8 complex mask for the same 128 bands. The network is 64 wide
+and runs an input projection, a GRU, causal two-head attention over the keys and values of the last 64 frames, a
+second GRU and an output projection. The block is one flat level on ASAP7 with 16 SRAM macros and about 85,000
+cells, clocked at 1.05 GHz.
+
+We finish each frame in at most 1,800 core cycles (1.7 us), so the delay added to the hear-through path is
+negligible and the clocks idle for most of every hop.
+
+The ports, the streams and the register behaviour are specified in the interface specification. The reference model
+defines every result bit, and this document gives the same arithmetic in words.
+
+Design
+======
+
+The datapath is a row of 64 INT8 multiply-accumulate lanes. A weight pass broadcasts one activation per cycle to
+every lane together with one column of 64 weights, and lane i accumulates row i. At the end of a pass the
+accumulators are copied into a holding register, and 8 shared requantizers turn them into INT8 outputs, 8 rows a
+cycle, while the next independent pass runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Unit
+     - Modules
+     - Contents
+   * - MAC lanes
+     - ``lane_array``, ``mac_lane``, ``requantizer``
+     - 64 lanes with 32-bit accumulators, the holding register, 8 requantizers, the per-lane Q register and the two
+       32-way score trees
+   * - Score and softmax
+     - ``score_softmax``
+     - score scaling to BF16, running maximum, score buffer (2 x 64 BF16), exponential, FP32 sums, reciprocal
+   * - Gate unit
+     - ``gate_unit``
+     - sigmoid, tanh and the GRU gate products, 8 elements a cycle
+   * - Sequencer
+     - ``sequencer``
+     - the pass table, weight and parameter addresses, stalls, frame cycle counter
+   * - Weight store
+     - ``weight_store``
+     - 12 weight macros, their address and enable registers, write path and read merge
+   * - Key and value ring
+     - ``kv_store``
+     - 4 ring macros, the slot pointer and the count of valid slots
+   * - Activations
+     - ``activation_store``
+     - hidden states (2 x 512 bits), layer outputs and gate pre-activations, in flops
+   * - Stream interfaces
+     - ``feature_in``, ``mask_out``, ``weight_load``
+     - feature buffer (1,024 bits), mask staging register, weight beat assembly
+   * - Registers
+     - ``apb_regs``, ``register_sync``
+     - APB registers in the ``pclk`` domain and the handshakes to the core
+   * - Wrappers
+     - ``sram_weight``, ``sram_ring``, ``clock_gate``, ``sync_cell``, ``reset_sync``, ``test_clock_mux``
+     - every macro, clock gate, synchronizer and test clock mux
+
+``LANES`` is 64. The architecture admits multiples of 8 from 24 to 96, with a frame budget of
+100,000 / ``LANES`` + 200 cycles, and a weight realignment buffer is built only if the first synthesis moves
+``LANES`` away from 64. Everything below is written for 64 lanes.
+
+Function
+========
+
+Features, weights, activations, hidden states, keys and values are INT8 in two's complement. A frame computes, in
+this order:
+
+#. ``X = IN(features)``, 64 outputs from 128 bands.
+#. GRU 1 on ``X`` with state ``s1``.
+#. ``K``, ``V`` and ``Q`` from ``s1``. ``K`` and ``V`` are written to the ring slot of this frame.
+#. Two-head attention of ``Q`` over the valid ring slots, giving ``ATT``.
+#. ``O = WO(ATT)``.
+#. GRU 2 on ``O`` with state ``s2``.
+#. Four output passes from ``s2``, giving the 256 mask bytes.
+
+Mask byte n is output row n. Band b's real part is byte 2b and its imaginary part byte 2b + 1.
+
+Pass table
+----------
+
+Each weight pass reads one word pair (64 weights) per column. Columns run in the order given, and in the GRU passes
+the hidden columns come first so that they overlap the requantization of the layer before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Name
+     - Base word pair
+     - Columns
+     - Column c
+     - Result
+   * - 0
+     - IN
+     - 0
+     - 128
+     - feature band c
+     - X
+   * - 1
+     - G1_R
+     - 128
+     - 128
+     - s1[c] for c < 64, else X[c - 64]
+     - R
+   * - 2
+     - G1_Z
+     - 256
+     - 128
+     - as G1_R
+     - Z
+   * - 3
+     - G1_NH
+     - 384
+     - 64
+     - s1[c]
+     - NH
+   * - 4
+     - G1_NX
+     - 448
+     - 64
+     - X[c]
+     - NX
+   * -
+     - gates
+     -
+     -
+     - s1 = gru(R, Z, NX, NH, s1)
+     - s1
+   * - 5
+     - K
+     - 512
+     - 64
+     - s1[c]
+     - ring key of this frame
+   * - 6
+     - V
+     - 576
+     - 64
+     - s1[c]
+     - ring value of this frame
+   * - 7
+     - Q
+     - 640
+     - 64
+     - s1[c]
+     - Q, one element per lane
+   * -
+     - scores
+     -
+     - 64 slots
+     - Q . K[slot] per head
+     - score unit
+   * -
+     - P x V
+     -
+     - 64 slots
+     - prob[head][slot] x V[slot]
+     - ATT
+   * - 8
+     - WO
+     - 704
+     - 64
+     - ATT[c]
+     - O
+   * - 9
+     - G2_R
+     - 768
+     - 128
+     - s2[c] for c < 64, else O[c - 64]
+     - R
+   * - 10
+     - G2_Z
+     - 896
+     - 128
+     - as G2_R
+     - Z
+   * - 11
+     - G2_NH
+     - 1024
+     - 64
+     - s2[c]
+     - NH
+   * - 12
+     - G2_NX
+     - 1088
+     - 64
+     - O[c]
+     - NX
+   * -
+     - gates
+     -
+     -
+     - s2 = gru(R, Z, NX, NH, s2)
+     - s2
+   * - 13 to 16
+     - OUT0 to OUT3
+     - 1152 + 64 (p - 13)
+     - 64
+     - s2[c]
+     - mask bytes 64 (p - 13) + i
+
+Ring and state
+--------------
+
+The ring has 64 slots, one frame each. The state of the block between frames is ``s1``, ``s2``, the slot pointer
+and the count of valid slots, besides the ring contents and the weights.
+
+* The key and value of the current frame are written to the slot at the pointer before the scores are read.
+* The count of valid slots is then raised by one and saturates at 64, so it includes the current frame, which is
+  always valid.
+* Slot j is valid when j is below the count. The pointer advances by one (modulo 64) at the end of the frame.
+* A reset of the core (``rst_n``) and the CLEAR_STATE command both zero ``s1``, ``s2``, the pointer and the count.
+  Neither clears the ring macros or the weights. Invalid slots are excluded from the maximum and contribute exactly
+  0 to the sums and to P x V, whatever the macros hold, including the unknown contents after power-up.
+
+Arithmetic
+==========
+
+This section is bit-exact. The reference model implements it with integers, and every RTL result must match the
+model.
+
+Weight passes
+-------------
+
+Row i of pass p computes a 32-bit two's complement accumulator that wraps modulo 2^32::
+
+   acc = (sext32(bias[i]) << bias_shift[p]) + sum over c of w[i][c] * a[c]
+
+Products are 16-bit signed and are summed in column order. The bias is a signed 16-bit value and the shift is
+0 to 31, so a bias of 1.0 fits at any weight scale (a shift of 31 keeps only bit 0 of the bias, at bit 31). The
+output is::
+
+   y = sat8((acc * mult[i] + rnd) >>> sh),   rnd = 2^(sh - 1) if sh > 0 else 0
+
+``mult`` is a signed 16-bit value, ``acc * mult`` is exact (48 bits signed), ``>>>`` is an arithmetic shift
+(rounding towards minus infinity before the rounding constant is counted), ``sh`` is the pass's output shift
+(0 to 63) and ``sat8`` clamps to -128..127. The requantizer takes shifts 0 to 127 because P x V uses it with larger
+ones.
+
+Gate functions
+--------------
+
+Both functions take an INT8 x and return an INT8 y that stands for y/128. With u = ``|x|`` (0 to 128), s = u >> 4 and
+f = u & 15, each interpolates between 9 knots::
+
+   v = K[s] + (((K[s+1] - K[s]) * f + 8) >> 4)      (v = 128 when u = 128)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Input scale
+     - Knots K[0..8]
+     - Result
+   * - sigmoid
+     - x/16
+     - 64, 94, 113, 122, 126, 127, 128, 128, 128
+     - v for x >= 0, else 128 - v, clamped to 0..127
+   * - tanh
+     - x/32
+     - 0, 59, 97, 116, 123, 126, 127, 128, 128
+     - v for x >= 0, else -v, clamped to -127..127
+
+The knots are the exact functions rounded at multiples of 16. Between the knots the error is at most 1.5 LSB for
+sigmoid and 3.7 LSB for tanh, against 256-entry tables that would cost about 2,000 cells each.
+
+GRU element
+-----------
+
+With the requantized pre-activations ``rp``, ``zp``, ``nx``, ``nh`` and the old state ``h``::
+
+   r    = sigmoid(rp)
+   z    = sigmoid(zp)
+   npre = sat8(nx + ((r * nh + 64) >>> 7))
+   n    = tanh(npre)
+   h'   = sat8((z * h + (128 - z) * n + 64) >>> 7)
+
+Hidden states are Q0.7.
+
+Attention
+---------
+
+Head 0 is lanes 0 to 31 and head 1 is lanes 32 to 63.
+
+Scores
+   ``score[h][j] = sum over lanes i of head h of Q[i] * K_j[i]``, exact, 21 bits signed (the magnitude stays below
+   2^20).
+
+Scaling
+   ``t = score * scale`` is formed exactly and rounded once to BF16 (8 significant bits) with round to nearest even.
+   The scale is a BF16 constant from the image that carries 1/sqrt(32) with the Q and K scales. A score of 0 gives
+   +0. A rounded result below 2^-126 is flushed to +0. No generated image comes near either end of the BF16 range.
+
+Maximum
+   ``m[h]`` is the largest t over the valid slots, by BF16 compare of finite values. The running maximum takes one
+   score per head per cycle.
+
+Difference
+   ``d = t - m`` is exact and rounded to BF16 with round to nearest even, so d <= 0.
+
+Exponential
+   ``e = exp(d)`` in BF16. For d = 0, e = 1.0. Otherwise write d = -M * 2^(E - 7) with M in 128..255 and E the
+   unbiased exponent, and::
+
+      P = M * 47274                         (47274 = round(log2(e) * 2^15))
+      Y = P << (E - 6) if E >= 6, else P >> (6 - E)
+      e = +0 if E >= 13 or Y >= 2^22
+      I = Y >> 16,  F = Y & 0xFFFF,  s = F >> 12,  g = F & 0xFFF
+      B[k] = round(2^(-k/16) * 32768), k = 0..16
+      val = B[s] - (((B[s] - B[s+1]) * g) >> 12)
+
+   If val = 32768, e = 2^-I. Otherwise val lies in 16384..32767, the significand is val[14:7] rounded to nearest
+   even on val[6:0], and the exponent is -1 - I. If the rounding carries out, e = 2^-I. The result is within one
+   BF16 unit in the last place of exp(d).
+
+Probability
+   ``p[h][j] = min(127, floor(e * 128 + 1/2))`` for a valid slot, and 0 for an invalid one.
+
+Sums
+   Each head keeps two FP32 partial sums, because the adder loop takes two cycles. Additions are IEEE single with
+   round to nearest even, no denormals (flushed to +0), and in exactly this order::
+
+      even[h] = (((+0 + e[0]) + e[2]) + ...) + e[62]
+      odd[h]  = (((+0 + e[1]) + e[3]) + ...) + e[63]
+      S[h]    = even[h] + odd[h]
+
+   An invalid slot adds +0. S is at least 1.0, because the current frame is valid and gives e = 1.0 for the
+   maximum, and at most 64.
+
+Reciprocal
+   Write S = M * 2^(E - 23) with M in 2^23..2^24 - 1 and E in 0..6. Then ``R = floor(2^37 / M)``, which lies in
+   8192..16384 and fits 15 bits. ``1/S`` is ``R * 2^-(14 + E)``.
+
+P x V
+   ``acc[i] = sum over slots j of p[h(i)][j] * V_j[i]`` in slot order, 32 bits, and
+   ``ATT[i] = sat8((acc[i] * R + rnd) >>> sh)`` with ``sh = pv_shift + 14 + E[h(i)]``. With ``pv_shift`` = 7 the
+   attention output has the scale of V.
+
+Memories and the weight image
+=============================
+
+Weights use 12 ``fakeram7_256x256`` macros as six pairs. Pair p has a low macro (bytes 0 to 31, lanes 0 to 31) and a
+high macro (bytes 32 to 63, lanes 32 to 63), and one word pair holds the 64 weights of one column. Word-pair address
+a selects pair a / 256 and word a mod 256. Byte i of a word pair is bits 8i + 7 to 8i of its 512 bits, and the low
+macro holds bits 255 to 0. Only the pair being read is enabled, and each macro has its own clock gate.
+
+Keys and values use 4 ``fakeram7_64x256`` macros (K low, K high, V low, V high). Slot s is address s. Both kinds of
+macro read in one cycle, and their contents survive both resets.
+
+The image is written by the reference model and carried by the weight load stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word pairs
+     - Content
+   * - 0 to 1407
+     - weights, pass by pass at the bases of the pass table. Word pair base + c holds column c, and byte i is the
+       weight of row i.
+   * - 1408 + 4p + k
+     - row parameters of weight pass p (0 to 16). Byte i holds, for k = 0 to 3: bias[i][7:0], bias[i][15:8],
+       mult[i][7:0], mult[i][15:8].
+   * - 1476
+     - constants: byte 2p is bias_shift of pass p (0 to 31), byte 2p + 1 is out_shift of pass p (0 to 63), for
+       p = 0 to 16. Byte 34 is pv_shift (0 to 63). Bytes 36 and 37 are the score scale (BF16, low byte first).
+       Every other byte is 0.
+   * - 1477 to 1535
+     - unused, 0
+
+The image has 1,536 word pairs (96 KB, 88 KB of it weights). A full load is 6,144 beats.
+
+Registers
+=========
+
+The registers sit in the ``pclk`` domain at byte offsets of ``apb_paddr``. Address bits 1 and 0 are ignored. Reads
+of undefined bits return 0. Every other offset, and every write to a read-only register, returns ``apb_pslverr``
+with no effect. The interface specification gives the access timing and the order of events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 8 9 60
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4E534501
+     - [31:0] identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE. Frames start only while it is 1.
+   * - 0x008
+     - COMMAND
+     - WO, reads 0
+     - 0
+     - [0] CLEAR_STATE. Writing 1 is an event that zeroes both hidden states, the ring pointer and the count of valid
+       slots once no frame is in progress. Writing 0 has no effect.
+   * - 0x00C
+     - STATUS
+     - RO
+     - see fields
+     - [0] ENABLED, the core's copy of CTRL.ENABLE.
+       [1] FRAME_BUSY, a frame is in progress.
+       [2] LOAD_OPEN, a weight load packet is being written.
+       [3] LOAD_ARMED, a WLOAD_ADDR write has armed a load that has not yet opened.
+       [4] CLEAR_PENDING, a CLEAR_STATE waits for the frame in progress.
+       [5] CONFIG_PENDING, the core left reset and waits for the resent control values.
+       [6] CORE_RESET, the core is in reset.
+       [7] MASK_PENDING, the staging register holds a mask frame not yet sent.
+       [14:8] RING_COUNT, valid ring slots (0 to 64).
+   * - 0x010
+     - ERRORS
+     - RW1C
+     - 0
+     - [0] FEAT_FRAME, a feature frame with feat_tlast on a wrong beat.
+       [1] WLOAD_DROPPED, a weight packet was dropped because the block was enabled or no load was armed.
+       [2] WLOAD_PARTIAL, wload_tlast ended a word pair early.
+       [3] WLOAD_RANGE, a word pair at address 1536 or above was not written.
+   * - 0x014
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [31:0] mask frames committed to the staging register since the core reset, wrapping
+   * - 0x018
+     - WLOAD_ADDR
+     - RW
+     - 0
+     - [10:0] start word-pair address of the next load. A write arms one load.
+   * - 0x01C
+     - WLOAD_WORDS
+     - RO
+     - 0
+     - [11:0] word pairs written by the open or the last load
+   * - 0x020
+     - FRAME_CYCLES
+     - RO
+     - 0
+     - [15:0] cycles of the last frame from its start to its mask commit, saturating at 65,535
+
+Schedule and cycle budget
+=========================
+
+The lanes run one pass at a time. Scores multiply lane i's Q element by byte i of a key and feed both 32-way trees,
+one slot per cycle. P x V broadcasts one probability per head to the lanes of that head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - MAC cycles
+     - Overhead cycles
+   * - input projection
+     - 128
+     - 11
+   * - GRU 1
+     - 384
+     - 47
+   * - Q, K, V and the ring write
+     - 192
+     - 29
+   * - scores
+     - 64
+     - 7
+   * - softmax and P x V
+     - 64
+     - 22
+   * - W_o
+     - 64
+     - 11
+   * - GRU 2
+     - 384
+     - 47
+   * - output projection
+     - 256
+     - 31
+   * - frame start and end
+     -
+     - 10
+   * - total
+     - 1,536
+     - 215
+
+The overhead is made of parameter reads (4 cycles a pass), a pipeline fill of about 7 cycles at each dependency,
+8 cycles of requantization where the next pass needs the result, and gate work. The order K, V, Q hides the K and V
+requantization under later passes.
+
+The plan is 1,751 cycles a frame. The limit is 100,000 / 64 + 200 = 1,762 cycles, and no frame may ever take more
+than 1,800. The margin is 11 cycles, so the testbench measures every run: it offers frames back to back with
+``mask_tready`` high and prints ``FIGURE frame_cycles N``, the largest interval between the last mask beats of
+consecutive frames.
+
+Pipeline
+--------
+
+* The weight address is registered in each macro row, the macro is read, and the merged read data are registered
+  at the lane input.
+* The lanes register the product, then accumulate (2 cycles). The activation reaches the lanes through replicated
+  broadcast registers, one per 8 lanes. The replicas and the macro-row address registers are kept by name through
+  synthesis and listed for the equivalence check.
+* The score trees take 2 cycles, the scale and the BF16 rounding 2 more, and the maximum loop 1 cycle.
+* The exponential takes 2 cycles, and each head's sums alternate between the two partial sums.
+* The reciprocals are computed while P x V runs and are ready before its requantization.
+
+Resets
+======
+
+Each domain has one reset pin, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``, both active low and asynchronous
+to every clock. Each pin is sampled by its own two-flop ``reset_sync`` on the free-running clock of its domain, so
+both the assertion and the release of the internal reset are synchronous, 2 to 3 cycles after the pin changes. A
+synchronized assertion keeps a weight write from seeing its address and data change at different times, and keeps
+the clock gates free of glitches. In ``scan_mode`` the synchronizer is bypassed and the internal reset follows the
+pin.
+
+* Every flop takes the synchronized reset of its domain synchronously. No flop has an asynchronous reset, because
+  the ASAP7 scan flops have none.
+* Every ready and valid output is ANDed with the inverse of the synchronized reset, so the ports and the logic enter
+  reset on the same clock edge.
+* Every clock gate is held open while its domain's reset is asserted, so that the reset reaches flops behind gates
+  that were closed between frames.
+* Each pin is also carried to the other domain through a ``sync_cell`` whose first stage samples the raw pin.
+* No reset writes a macro, so weights and ring contents survive.
+
+Core reset alone
+   ``rst_n`` clears the sequencer, both hidden states, the ring pointer and count, the feature buffer, the mask
+   staging register, the weight load state and its arming, the stream handshakes, the counters, the core's copies of
+   the control values and the core ends of all handshakes. When it is released the core sets ``config_pending``,
+   and ``feat_tready`` and ``wload_tready`` stay low until the register side has resent ENABLE and WLOAD_ADDR. The
+   resend does not arm a load.
+
+Register reset alone
+   ``presetn`` clears CTRL, WLOAD_ADDR and ERRORS and the ``pclk`` ends of every handshake. The core sees it through
+   its ``sync_cell`` and then drops its copy of ENABLE (a frame in progress finishes and no new one starts), clears
+   its ends of the handshakes and the load arming, and sets ``config_pending`` until the resend. A load that is
+   already open runs on to its ``wload_tlast``.
+
+Both resets
+   Each does its own part, in either order and with any overlap. The register side resends the control values
+   once it sees both domains out of reset.
+
+Minimum length
+--------------
+
+Both resets must be asserted for at least 60 ns (6 ``pclk`` cycles). The slower domain sets the figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - the other domain's two-stage synchronizer sees the pin, up to 3 ``pclk`` cycles
+     - 30 ns
+   * - one ``pclk`` cycle with the reset seen, to clear that domain's end of each handshake
+     - 10 ns
+   * - margin for input skew and for the clock gates opening, 2 cycles
+     - 20 ns
+   * - minimum assertion of ``rst_n`` and of ``presetn``
+     - 60 ns
+
+The core's own chain needs 3 ``clk`` cycles (2.9 ns) and every core flop clears in one cycle of the synchronized
+reset with the gates open, so the ``clk`` side is covered many times over.
+
+Clock domain crossings
+======================
+
+Every crossing goes through ``sync_cell`` (two flops) and carries either a single level or a toggle with data held
+stable until it is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Channel
+     - Direction
+     - Scheme
+   * - resets
+     - both
+     - each raw pin through one ``sync_cell`` into the other domain
+   * - control
+     - ``pclk`` to ``clk``
+     - one request at a time. The register side holds {kind, value} and toggles a request. The core applies it and
+       toggles the acknowledge. Kinds: CTRL (ENABLE), COMMAND (CLEAR_STATE event), WLOAD_ADDR (address, arms a
+       load) and RESEND (ENABLE in value bit 16 and WLOAD_ADDR in value bits 10 to 0, no arming).
+   * - status
+     - ``clk`` to ``pclk``
+     - a read of STATUS, FRAME_COUNT, WLOAD_WORDS or FRAME_CYCLES toggles a snapshot request. The core captures all
+       status into a holding register and acknowledges, and the register side returns the held value.
+   * - errors
+     - ``clk`` to ``pclk``
+     - the core ORs error events into four pending bits. When the channel is idle and a bit is pending, the core
+       moves the pending bits into a held word, clears them and toggles a request. The register side ORs the held
+       word into ERRORS and acknowledges.
+
+Because a control write completes only after its acknowledge and every status read takes a fresh snapshot, a read
+always sees the effect of every completed write. Pending bits keep any number of events between two transfers, so
+no event is lost.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup and hold uncertainty
+   * - ``clk``
+     - ``func``
+     - 0.952 ns (1.05 GHz)
+     - 30 ps, 8 ps
+   * - ``pclk``
+     - ``func``
+     - 10 ns, asynchronous to ``clk``
+     - 30 ps, 8 ps
+   * - ``clk``
+     - ``shift``
+     - 10 ns (100 MHz), every flop
+     - 30 ps, 8 ps
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and extracted parasitics. The two functional
+clocks are asynchronous groups, and only the ``sync_cell`` inputs cross between them. The port budgets are listed with
+the ports in the interface specification.
+
+We size every stage for about 10 to 12 gate levels at SS. A 32-bit adder fits one cycle, an 8 x 8 multiplier with its
+register fits one cycle, and a 32 x 16 multiply and a BF16 add take two.
+
+Test and clock gating
+=====================
+
+* Every flop becomes an SDFH scan flop. Chains invert because SDFH has only QN.
+* The four ``reset_sync`` flops are bypassed by ``scan_mode`` and are left out of the chains.
+* There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global placement. The longest
+  is at most 10% above the shortest, and no chain ends on the first stage of a synchronizer.
+* In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) the ``pclk`` flops take ``clk`` through ``test_clock_mux``, so
+  every chain runs on one clock and needs no lockup latch.
+* Clock gates are ICG cells behind ``clock_gate`` with the test enable on ``scan_en``. A frame gate stops the datapath
+  between frames, and unit gates stop the lanes, the score unit, the gate unit and each macro when idle.
+* Register banks of 8 bits or more with an enable are clock-gated rather than muxed, because SDFH has no enable and a
+  hold mux would double the cells of every bank.
+
+Floorplan
+=========
+
+The outline comes from the macro area, a cell area estimate, 62% utilization (cells and macros over the core) and
+an aspect ratio of about 1.4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - 12 ``fakeram7_256x256``
+     - 33.25 x 84.0 um
+     - 33,516
+   * - 4 ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - 6,224
+   * - standard cells, about 83,000 before the clock tree and repair
+     - estimate
+     - 10,260
+   * - total at 62%
+     -
+     - 80,645
+   * - core at 1.4:1
+     - 336 x 240 um
+     - 80,640
+
+The macros fill about half of the core. The outline is recomputed from the first synthesis and fixed at RTL freeze.
+Padding is not counted in the utilization but is planned into the density of the lane region.
+
+::
+
+    north: apb_*, clk, pclk, resets (M5)
+    +--------------------------------------------------------------------+
+    | W0lo |ch| W1lo  W2lo |ch| W3lo | corridor | Klo |ch| Vlo  W4lo |ch| W5lo |
+    |--------------------------------------------------------------------|
+    | feat_*, wload_*  feature buffer   lanes 0-31         mask staging  |
+    |   (west, M4)     sequencer, score unit, gate unit     mask_* (east) |
+    |                                   lanes 32-63                      |
+    |--------------------------------------------------------------------|
+    | W0hi |ch| W1hi  W2hi |ch| W3hi | corridor | Khi |ch| Vhi  W4hi |ch| W5hi |
+    +--------------------------------------------------------------------+
+    south: scan_* (M5)
+
+* Low macros sit in the north row and high macros in the south row, so the 256 read bits of each macro only travel
+  to its own half of the lanes, and each head's score tree stays in one half.
+* A row holds 8 macros (266 um), 4 channels of about 10 um between the pin edges of mirrored couples (40 um) and the
+  corridor of about 20 um, 326 um in all, so the 336 um width leaves 10 um for the edge keep-outs.
+* The two rows of 84 um leave a band of 72 um for the lanes, the score unit, the gate unit and the sequencer. The
+  K and V macros are 37 um shorter than the weight macros, and that space beside the corridor takes the score trees.
+* Read data merge along each row, first within each couple at its channel mouth and then within the west and east
+  groups, so no more than 256 read wires cross any vertical cut of a half band.
+* North macros keep their read pins toward the band, and south macros are flipped so theirs do too. Macros block M1
+  to M4 only, so signals may leave a channel over the macros on M5 to M7.
+* Hold at the macro inputs (50 ps in the macro's Liberty) is met on the shared write-data and address nets before
+  they fan out, so each net carries its delay cells once rather than at 16 macros.
+
+Clock tree and the product rules
+================================
+
+``clk`` enters at the north corridor. Its trunk runs on M7 down the corridor and on M6 along the band centre, with
+taps toward the macro channels and the lane groups, and the clock gates sit at the taps. Insertion delay is at most
+380 ps and skew at most 60 ps over every register and macro clock pin, at every timed corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - How the block meets it
+   * - clock trunks
+     - every core-clock net that drives only buffers or clock gates routes on M6 and M7 with double spacing, apart
+       from pin access
+   * - padding
+     - one placement site on each side of every scan flop, every clock gate and every cell with five or more signal
+       pins (such as FAx1), set before global placement
+   * - reserved tracks
+     - one track in every four on M6 and on M7, across the whole block, carries no signal or clock wiring. The
+       routing tracks are made without them. Power vias may cross them.
+
+The rule report on the routed database gives the clock-trunk wire length by layer, the signal and clock shapes on
+reserved tracks and the padded cells that touch a neighbour. Everything outside the rules must count zero.
+
+Signals use M1 to M7, and M8 and M9 carry power. SLVT is at most 32% of the cells, and flops and clock buffers are
+LVT.
+
+Power grid and IR drop
+======================
+
+The grid has rails on M1 and M2, M5 straps over the whole block that join the macros' M4 power pins, via stacks
+through M6 and M7 only, M8 and M9 straps, and the block's power pins on M9.
+
+Static IR drop is at most 3% per rail. The block is one level, and the SoC grid above its M9 pins has its own share
+of the chip budget, because the drops of the levels add. We split the 3% in the block as follows, as a planning
+budget to be replaced by the analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Budget
+   * - M8 and M9 straps from the pins
+     - 1.0%
+   * - via stacks and M5 straps
+     - 1.0%
+   * - M1 and M2 rails into the cells
+     - 1.0%
+
+The analysis uses 6 mW for each ``fakeram7_256x256`` and 3 mW for each ``fakeram7_64x256`` (84 mW for the 16
+macros, all active, which is pessimistic because only one weight pair reads at a time), with the logic power taken
+from the workload's activity.
+
+Verification
+============
+
+The reference model is Python with NumPy and defines every bit of the result. It builds the weight image from the
+weights, biases, multipliers, shifts and the score scale, and it generates the testbench cases. Its own tests check
+it against independent computations: requantization against exact rationals, the gate functions within the error
+above, the exponential within one BF16 unit, FP32 additions against IEEE single, and the frame against a second
+implementation that reads every operand from image addresses.
+
+The generated weights are random INT8 with per-row multipliers and per-pass shifts calibrated on synthetic frames,
+so that gate inputs fall in the useful range of each function. On the 72-frame workload case no pass saturates more
+than 2.3% of its outputs, and the masks have a spread of 44 LSB with 0.3% at each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - State zeroed before frame
+     - Purpose
+   * - workload
+     - 72
+     - 0
+     - sustained throughput and power activity, ring wrap
+   * - short
+     - 3
+     - 0
+     - quick run
+   * - clear
+     - 74
+     - 0, 8
+     - CLEAR_STATE or ``rst_n`` between two feature sequences, then 66 frames so the ring wraps
+   * - reset
+     - 20
+     - 0, 5, 12
+     - ``rst_n`` alone between frames
+   * - large_bias
+     - 8
+     - 0
+     - biases that only fit through the bias shift, gates driven to their limits, an accumulator that wraps, and
+       exponentials that underflow
