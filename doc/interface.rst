@@ -248,8 +248,76 @@ Weight load errors
 Registers
 =========
 
-The register fields and their reset values are listed in the specification, section Registers. Address bits 1 and 0
-are ignored.
+The registers sit in the ``pclk`` domain at byte offsets of ``apb_paddr``. Address bits 1 and 0 are ignored. Reads
+of undefined bits return 0. Every other offset, and every write to a read-only register, returns ``apb_pslverr``
+with no effect. The access timing and the order of events follow below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 8 9 60
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4E534501
+     - [31:0] identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE. Frames start only while it is 1.
+   * - 0x008
+     - COMMAND
+     - WO, reads 0
+     - 0
+     - [0] CLEAR_STATE. Writing 1 is an event that zeroes both hidden states, the ring pointer and the count of valid
+       slots once no frame is in progress. Writing 0 has no effect.
+   * - 0x00C
+     - STATUS
+     - RO
+     - see fields
+     - [0] ENABLED, the core's copy of CTRL.ENABLE.
+       [1] FRAME_BUSY, a frame is in progress.
+       [2] LOAD_OPEN, a weight load packet is being written.
+       [3] LOAD_ARMED, a WLOAD_ADDR write has armed a load that has not yet opened.
+       [4] CLEAR_PENDING, a CLEAR_STATE waits for the frame in progress.
+       [5] CONFIG_PENDING, the core left reset and waits for the resent control values.
+       [6] CORE_RESET, the core is in reset.
+       [7] MASK_PENDING, the staging register holds a mask frame not yet sent.
+       [14:8] RING_COUNT, valid ring slots (0 to 64).
+   * - 0x010
+     - ERRORS
+     - RW1C
+     - 0
+     - [0] FEAT_FRAME, a feature frame with feat_tlast on a wrong beat.
+       [1] WLOAD_DROPPED, a weight packet was dropped because the block was enabled or no load was armed.
+       [2] WLOAD_PARTIAL, wload_tlast ended a word pair early.
+       [3] WLOAD_RANGE, a word pair at address 1536 or above was not written.
+   * - 0x014
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [31:0] mask frames committed to the staging register since the core reset, wrapping
+   * - 0x018
+     - WLOAD_ADDR
+     - RW
+     - 0
+     - [10:0] start word-pair address of the next load. A write arms one load.
+   * - 0x01C
+     - WLOAD_WORDS
+     - RO
+     - 0
+     - [11:0] word pairs written by the open or the last load
+   * - 0x020
+     - FRAME_CYCLES
+     - RO
+     - 0
+     - [15:0] cycles of the last frame from its start to its mask commit, saturating at 65,535
 
 Access timing
 -------------
