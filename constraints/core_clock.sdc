@@ -1,0 +1,3 @@
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
