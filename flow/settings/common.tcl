@@ -1,0 +1,50 @@
+set design penticton
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set threads $::env(THREADS)
+
+# LIBRARIES
+# Placement and its reports time the slow corner.
+set threshold_voltages {L}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $threshold_voltages { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram7_64x256.lef]
+set slow_libs {}
+foreach vt $threshold_voltages {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram7_64x256.lib
+set func_sdc constraints/penticton_func.sdc
+
+# Cells that layout may not add: flops without a scan twin, and the narrow cells that
+# crowd the pins. Hold cells are freed at the clock tree step.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# PADDING
+set padded_pin_count 5
+
+# One site of padding on each side of every scan flop, clock gate and cell with five or
+# more signal pins. The placer keeps no padding in the database, so each placing stage sets it.
+proc pad_rule_cells {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      set signals 0
+      foreach term [$master getMTerms] {
+        if {[$term getSigType] in {SIGNAL CLOCK}} { incr signals }
+      }
+      set name [$master getName]
+      if {[string match SDFH* $name] || [string match ICG* $name] || $signals >= $::padded_pin_count} {
+        lappend masters $name
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left 1 -right 1
+  return [llength $masters]
+}

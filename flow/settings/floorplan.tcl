@@ -1,0 +1,24 @@
+# The first synthesis gave 12,954 um2 of cells beside 39,740 um2 of macros (12 x 33.25 x 84
+# and 4 x 33.25 x 46.8). At 62 % the core needs 84,991 um2, which at 1.4 : 1 is 344.9 by 246.4.
+# In whole sites (0.054 um) and rows (0.27 um) that is 6,387 sites by 912 rows, 62.1 %.
+set core_sites 6387
+set core_rows 912
+set core_margin 2.16
+set site asap7sc7p5t
+
+# The four couples fill the rows edge to edge, back to back, so the spare width all goes to
+# the corridor: 344.898 - 8 x 33.25 - 4 x 12 = 30.9 um.
+set channel_width 12.0
+set macro_halo 2.16
+
+# Rows narrower than this get no tap, so none are kept.
+set row_min_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins of the band interfaces stay within the band, clear of the macro rows by this much.
+set pin_band_margin 4.0
+
+# One track in four on M6 and M7 is reserved for chip-level nets.
+set reserved_period 4
+

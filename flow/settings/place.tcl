@@ -1,0 +1,5 @@
+set place_density 0.55
+
+
+# Slew and load limits keep this share in hand for the wires that routing adds.
+set repair_margin 10
