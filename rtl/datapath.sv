@@ -58,6 +58,7 @@ module datapath
   lane_control_t control_m;
   lane_control_t control_l;
   lane_control_t control_p;
+  logic [GROUPS-1:0] query_select;
   logic [2:0]    select_row;
   logic          select_pv;
   logic [4:0]    select_bias_shift;
@@ -167,6 +168,7 @@ module datapath
     .control_m        (control_m),
     .control_l        (control_l),
     .control_p        (control_p),
+    .query_select     (query_select),
     .select_row       (select_row),
     .select_pv        (select_pv),
     .select_bias_shift(select_bias_shift),
@@ -257,6 +259,7 @@ module datapath
     .control_m        (control_m),
     .control_l        (control_l),
     .control_p        (control_p),
+    .query_select     (query_select),
     .select_row       (select_row),
     .select_pv        (select_pv),
     .select_bias_shift(select_bias_shift),

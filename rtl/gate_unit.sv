@@ -82,8 +82,8 @@ module gate_unit (
     // STAGE 3 CANDIDATE STATE
     logic [7:0] candidate;
     logic [7:0] candidate_3;
-    logic [8:0] difference_3;
     logic [6:0] update_gate_3;
+    logic [7:0] h_3;
 
     gate_function #(.TANH(1'b1)) u_candidate (
       .x(candidate_2),
@@ -92,26 +92,24 @@ module gate_unit (
 
     always_ff @(posedge clk) begin
       candidate_3 <= candidate;
-      difference_3 <= {h_2[7], h_2} - {candidate[7], candidate};
       update_gate_3 <= update_gate_2;
+      h_3 <= h_2;
     end
 
     // STAGE 4 STATE UPDATE
-    // h' = n + z * (h - n) / 128, which equals the two-product form because 128 n leaves the floor unchanged.
-    logic signed [10:0] update_product;
-    logic signed [10:0] state_sum;
+    // h' = (z h + (128 - z) n + 64) >>> 7 with (128 - z) n written as (127 - z) n + n, so that both
+    // products and n go into one sum with no carry ahead of it. The sum stays within 128 times the
+    // INT8 range, so the result needs no clamp.
+    logic [6:0]         keep_gate;
+    logic signed [16:0] state_sum;
 
-    assign update_product = 11'(($signed({10'd0, update_gate_3}) * $signed({{8{difference_3[8]}}, difference_3}) + 17'sd64) >>> 7);
-    assign state_sum = $signed({{3{candidate_3[7]}}, candidate_3}) + update_product;
+    assign keep_gate = ~update_gate_3;
+    assign state_sum = $signed({10'd0, update_gate_3}) * $signed({{9{h_3[7]}}, h_3})
+                     + $signed({10'd0, keep_gate}) * $signed({{9{candidate_3[7]}}, candidate_3})
+                     + $signed({{9{candidate_3[7]}}, candidate_3}) + 17'sd64;
 
     always_ff @(posedge clk) begin
-      if (state_sum > 11'sd127) begin
-        h_new[8*element +: 8] <= 8'd127;
-      end else if (state_sum < -11'sd128) begin
-        h_new[8*element +: 8] <= 8'h80;
-      end else begin
-        h_new[8*element +: 8] <= state_sum[7:0];
-      end
+      h_new[8*element +: 8] <= 8'(state_sum >>> 7);
     end
 
   end

@@ -12,6 +12,7 @@ module lane_array
   input  lane_control_t         control_m,
   input  lane_control_t         control_l,
   input  lane_control_t         control_p,
+  input  logic [GROUPS-1:0]     query_select,   // group g takes the query in lanes 8g..8g+7
   input  logic [2:0]            select_row,
   input  logic                  select_pv,
   input  logic [4:0]            select_bias_shift,
@@ -127,7 +128,7 @@ module lane_array
       .read_east  (read_east[8*lane +: 8]),
       .read_ring  (read_ring[8*lane +: 8]),
       .broadcast  (broadcast[8*(lane/ROWS) +: 8]),
-      .use_query  (control_l.op == OP_SCORE),
+      .use_query  (query_select[lane/ROWS]),
       .first      (control_p.first),
       .query_in   (query_in[lane]),
       .weight     (weight[8*lane +: 8]),

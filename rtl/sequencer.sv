@@ -43,6 +43,7 @@ module sequencer
   output lane_control_t   control_m,
   output lane_control_t   control_l,
   output lane_control_t   control_p,
+  output logic [GROUPS-1:0] query_select,       // control_l.op == OP_SCORE, one copy per group of lanes
   output logic [2:0]      select_row,
   output logic            select_pv,
   output logic [4:0]      select_bias_shift,
@@ -384,6 +385,22 @@ module sequencer
       control_s <= control_p;
       control_t <= control_s;
     end
+  end
+
+  // One copy of the operand select per group of eight lanes, in step with control_l and kept apart
+  // through synthesis to bound the fan-out.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_query_select
+    (* keep *) logic replica;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        replica <= 1'b0;
+      end else begin
+        replica <= control_m.op == OP_SCORE;
+      end
+    end
+
+    assign query_select[group] = replica;
   end
 
   // FRAME STATE

@@ -35,21 +35,28 @@ module weight_load (
   logic [1:0] beat;
   logic       wait_frame;
   logic       take;
+  logic       open_ready;
+  logic       beat_ready;
   logic       opening;
   logic       load_beat;
   logic       pair_end;
   logic       in_range;
   logic       addr_clk;
   logic       words_clk;
+  logic       words_restart;
+  logic [11:0] word_count;
 
   // HANDSHAKE
   // An armed load offered during a frame waits for the frame to end rather than being dropped.
   assign wait_frame = state == IDLE && load_armed && !ctrl_enable && frame_busy;
   assign wload_tready = !reset && !config_pending && !wait_frame;
-  assign take = wload_tvalid && wload_tready;
 
-  assign opening = take && state == IDLE && load_armed && !ctrl_enable;
-  assign load_beat = take && (state == LOADING || opening);
+  // The stream valid arrives late, so it is applied last to terms built from registers.
+  assign open_ready = wload_tready && state == IDLE && load_armed && !ctrl_enable;
+  assign beat_ready = (wload_tready && state == LOADING) || open_ready;
+  assign take = wload_tvalid && wload_tready;
+  assign opening = wload_tvalid && open_ready;
+  assign load_beat = wload_tvalid && beat_ready;
   assign pair_end = load_beat && beat == 2'd3;
   assign in_range = wl_wr_addr < IMAGE_PAIRS;
   assign load_open = state == LOADING;
@@ -131,9 +138,11 @@ module weight_load (
     end
   end
 
+  // The address reloads in every cycle in which a packet could open, not only when one opens. It is
+  // read only with wl_wr_en, and so the stream valid does not reach it.
   clock_gate u_addr_gate (
     .clk        (clk),
-    .enable     (opening | wl_wr_en | reset),
+    .enable     (open_ready | wl_wr_en | reset),
     .test_enable(scan_en),
     .gated_clk  (addr_clk)
   );
@@ -141,26 +150,41 @@ module weight_load (
   always_ff @(posedge addr_clk) begin
     if (reset) begin
       wl_wr_addr <= 11'd0;
-    end else if (opening) begin
+    end else if (state == IDLE) begin
       wl_wr_addr <= ctrl_wload_addr;
     end else begin
       wl_wr_addr <= wl_wr_addr + 11'd1;
     end
   end
 
+  // WORD COUNT
+  // A new load clears the count through a one-bit flag, so the stream valid reaches one register
+  // and not the counter. The count reads 0 while the flag is set.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      words_restart <= 1'b0;
+    end else begin
+      words_restart <= opening;
+    end
+  end
+
   clock_gate u_words_gate (
     .clk        (clk),
-    .enable     (opening | wl_wr_en | reset),
+    .enable     (words_restart | wl_wr_en | reset),
     .test_enable(scan_en),
     .gated_clk  (words_clk)
   );
 
   always_ff @(posedge words_clk) begin
-    if (reset || opening) begin
-      wload_words <= 12'd0;
+    if (reset) begin
+      word_count <= 12'd0;
+    end else if (words_restart) begin
+      word_count <= {11'd0, wl_wr_en};
     end else begin
-      wload_words <= wload_words + 12'd1;
+      word_count <= word_count + 12'd1;
     end
   end
+
+  assign wload_words = words_restart ? 12'd0 : word_count;
 
 endmodule
