@@ -18,6 +18,7 @@ STITCH := $(BUILD)/5_stitch.odb
 PLACED := $(BUILD)/6_place.odb
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan pdn scan place picture clean FORCE
 all: place
@@ -80,6 +81,55 @@ $(PLACED) $(BUILD)/placed.def &: $(BUILD)/stamps/place.sum
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
 	$(call picture,$<,$@)
+
+# CHECKS
+# Measurements that sign-off does not make, on the placed design and on the RTL.
+CHECKS := $(BUILD)/checks
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: check-floorplan check-scan check-reset check-selftest sim-models
+check-floorplan: $(BUILD)/placed.def
+	PLACED_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-scan: $(BUILD)/placed.def
+	python3 scripts/check_scan.py --def $< --work $(CHECKS)/scan
+
+check-reset:
+	python3 scripts/reset_xcheck.py --work $(CHECKS)/reset
+
+check-selftest: $(BUILD)/placed.def
+	PLACED_DEF=$< CHECKS_WORK=$(CHECKS)/selftest bash tests/checks/run.sh
+
+# Cell models for netlist simulation, rebuilt by hand when the libraries change.
+sim-models:
+	python3 scripts/sim_cell_models.py --output scripts/sim_cell_models.v \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
+	  $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(wildcard $(NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
+
+# TESTS
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+.PHONY: test-model function early ci
+test-model:
+	python3 -m unittest discover -s tests/model
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: $(BUILD)/placed.def
+	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
+
+# Every step runs, and the last line counts them; any failure fails the whole.
+CI_STEPS := test-model function place picture early check-floorplan check-scan check-reset check-selftest
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

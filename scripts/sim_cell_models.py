@@ -4,8 +4,13 @@ import gzip
 import re
 import sys
 
-GROUP = re.compile(r"\b(cell|pin|ff|latch|statetable)\s*\(([^)]*)\)\s*\{")
+GROUP = re.compile(r"\b(\w+)\s*\(([^)]*)\)\s*\{")
+BRACE = re.compile(r"[{}]")
 ATTRIBUTE = re.compile(r"\b(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+# Clock buffers and gates switch in zero time but in later delta cycles, so a flop without
+# a clock-to-output delay can pass its new state to a flop whose clock is still on its way.
+CLOCK_TO_Q = 0.05
+
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", re.M | re.S)
 
 
@@ -19,7 +24,7 @@ def group_end(text, start):
     depth = 1
     position = start
     while depth:
-        brace = re.compile(r"[{}]").search(text, position)
+        brace = BRACE.search(text, position)
         if not brace:
             raise ValueError("unbalanced braces")
         depth += 1 if brace.group(0) == "{" else -1
@@ -92,10 +97,10 @@ def cell_model(name, body):
             lines.append(f"  always @({' or '.join(events)})")
             keyword = "if"
             for signal, value in resets:
-                lines.append(f"    {keyword} ({signal}) {true_var} <= {value};")
+                lines.append(f"    {keyword} ({signal}) {true_var} <= #{CLOCK_TO_Q} {value};")
                 keyword = "else if"
             prefix = "    else " if resets else "    "
-            lines.append(f"{prefix}{true_var} <= {expression(ff['next_state'])};")
+            lines.append(f"{prefix}{true_var} <= #{CLOCK_TO_Q} {expression(ff['next_state'])};")
             state.append(("code", lines))
         elif kind == "latch":
             true_var, false_var = [v.strip() for v in label.split(",")]

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def edit(text, pattern, replacement, what):
+    result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"cannot make the bad input: {what} not found")
+    return result
+
+
+def pin_on_wrong_edge(source, target):
+    text = Path(source).read_text()
+    die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    east = int(die.group(3)) - 42
+    text = edit(text, r"(- feat_tdata\[0\] \+ NET [\s\S]*?\+ PLACED \( )\d+ (\d+ \) \w+ ;)",
+                rf"\g<1>{east} \g<2>", "pin feat_tdata[0]")
+    Path(target).write_text(text)
+
+
+def macro_turned(source, target):
+    text = Path(source).read_text()
+    text = edit(text, r"^(\s+- \S*g_pair\\\[1\\\]\.u_low\.u_macro fakeram7_256x256 \+ FIXED \( \d+ \d+ \) )N ;",
+                r"\1FN ;", "macro g_pair[1].u_low")
+    Path(target).write_text(text)
+
+
+def scan_input_tied(source, target):
+    text = Path(source).read_text()
+    text = edit(text, r"(SDFHx\d_ASAP7_75t_L \S+\s+\((?:[^;]*?)\.SI\()(?!scan_in)[^)]+\)",
+                r"\g<1>1'b0)", "a scan flop fed by another")
+    Path(target).write_text(text)
+
+
+def scan_enable_tied(source, target):
+    text = Path(source).read_text()
+    middle = len(text) // 2
+    tail = edit(text[middle:], r"(SDFHx\d_ASAP7_75t_L \S+\s+\((?:[^;]*?)\.SE\()[^)]+\)",
+                r"\g<1>1'b0)", "a scan flop after the middle of the netlist")
+    Path(target).write_text(text[:middle] + tail)
+
+
+def reset_removed(source, target):
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    path = Path(target) / "mask_out.sv"
+    text = edit(path.read_text(), r"^(\s+if \(reset\) begin\n(?:.*\n)*?)\s+last_q <= 1'b0;\n", r"\1",
+                "the reset of last_q in mask_out")
+    path.write_text(text)
+
+
+KINDS = {
+    "pin": pin_on_wrong_edge,
+    "orientation": macro_turned,
+    "scan-input": scan_input_tied,
+    "scan-enable": scan_enable_tied,
+    "reset": reset_removed,
+}
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
+        sys.exit(f"usage: make_bad_inputs.py {{{'|'.join(KINDS)}}} SOURCE TARGET")
+    KINDS[sys.argv[1]](sys.argv[2], sys.argv[3])

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Every check must fail on its bad input, and say so on the line of the item that broke.
+set -u
+cd "$(dirname "$0")/../.."
+
+placed_def=${PLACED_DEF:-build/flow/placed.def}
+work=${CHECKS_WORK:-build/checks/selftest}
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+mkdir -p "$work"
+passed=0
+failed=0
+
+# expect_failure NAME PATTERN COMMAND...: the command must exit non-zero and print PATTERN.
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    local log="$work/$name.log"
+    "$@" > "$log" 2>&1
+    local status=$?
+    if [ "$status" -ne 0 ] && grep -Eq "$pattern" "$log"; then
+        echo "$name: fails as expected ($(grep -Em1 "$pattern" "$log" | cut -c1-150))"
+        passed=$((passed + 1))
+    else
+        echo "$name: NOT caught (exit $status), see $log"
+        failed=$((failed + 1))
+    fi
+}
+
+make_bad() {
+    python3 tests/checks/make_bad_inputs.py "$@" || { failed=$((failed + 1)); return 1; }
+}
+
+# FLOORPLAN
+if make_bad pin "$placed_def" "$work/pin.def"; then
+    expect_failure pin_on_wrong_edge '^pin sides .*feat_tdata\[0\] on east.*FAIL$' \
+        env PLACED_DEF="$work/pin.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+if make_bad orientation "$placed_def" "$work/orientation.def"; then
+    expect_failure macro_turned '^macro orientation .*not mirrored.*FAIL$' \
+        env PLACED_DEF="$work/orientation.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+expect_failure missing_def '^design .*unreadable' \
+    env PLACED_DEF="$work/none.def" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# SCAN SHIFT
+# The good netlist comes from the placed design; one bad copy breaks a chain's wiring, the other
+# leaves the wiring whole but takes one flop out of shift, which only the simulation sees.
+if python3 scripts/check_scan.py --def "$placed_def" --work "$work/scan_good" > "$work/scan_good.log" 2>&1; then
+    netlist="$work/scan_good/penticton_stitched.v"
+    if make_bad scan-input "$netlist" "$work/scan_input.v"; then
+        expect_failure chain_broken '^scan shift: FAIL \(chain [0-9]+: after [0-9]+ flops' \
+            python3 scripts/check_scan.py --netlist "$work/scan_input.v" --work "$work/scan_input"
+    fi
+    if make_bad scan-enable "$netlist" "$work/scan_enable.v"; then
+        expect_failure chain_not_shifting '^chain +[0-9]+: .*bits differ\)?$' \
+            python3 scripts/check_scan.py --netlist "$work/scan_enable.v" --work "$work/scan_enable"
+    fi
+else
+    echo "scan shift on the placed design failed, see $work/scan_good.log"
+    failed=$((failed + 1))
+fi
+
+# RESET
+if make_bad reset rtl "$work/rtl_reset"; then
+    expect_failure reset_missing '^control outputs: .* [1-9][0-9]* unknown FAIL$' \
+        python3 scripts/reset_xcheck.py --rtl "$work/rtl_reset" --work "$work/reset"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
