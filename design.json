@@ -79,7 +79,8 @@
       "+test=stream_errors",
       "+test=enable_clear",
       "+test=large_bias",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,6 +81,9 @@ module penticton_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   penticton dut (
@@ -108,9 +111,9 @@ module penticton_tb;
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .scan_en      (1'b0),
-    .scan_mode    (1'b0),
-    .scan_in      (16'h0000),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 
@@ -615,6 +618,7 @@ module penticton_tb;
       int good;
       longint beats;
       logic [31:0] status;
+      logic [31:0] data;
       start_case(WORKLOAD);
       good = 0;
 
@@ -634,6 +638,18 @@ module penticton_tb;
       for (int beat = 0; beat < 3; beat++) u_feat.push(feature_beat(WORKLOAD, good + 1, beat), beat == 2);
       wait_source_empty(0, "frame without tlast");
       expect_errors(ERR_FEAT_FRAME, "beat 7 without tlast");
+      offer_frame(WORKLOAD, good);
+      good++;
+
+      // The discarded part has the length and tlast of a whole frame, so a buffer that
+      // stopped discarding would start a frame on it and send an extra mask.
+      for (int beat = 0; beat < 8; beat++) u_feat.push(feature_beat(WORKLOAD, good, beat), 0);
+      for (int beat = 0; beat < 8; beat++) u_feat.push(feature_beat(WORKLOAD, good + 1, beat), beat == 7);
+      wait_source_empty(0, "frame without tlast, then a whole frame");
+      expect_errors(ERR_FEAT_FRAME, "beat 7 without tlast before a whole frame");
+      wait_masks("good frames before the discarded one");
+      wait_cycles(200);
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1 | good << 8, "no frame from the discarded beats");
       offer_frame(WORKLOAD, good);
       good++;
       wait_source_empty(0, "good frames");
@@ -659,6 +675,99 @@ module penticton_tb;
       expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, good, "frames after backpressure");
       expect_reg(STATUS_ADDR, 32'hFF, 1, "status after backpressure");
       expect_errors(0, "after backpressure");
+
+      // a frame held before its output projection until FRAME_CYCLES saturates
+      u_mask.ready_percent = 0;
+      offer_frame(WORKLOAD, good);
+      offer_frame(WORKLOAD, good + 1);
+      wait_source_empty(0, "two frames for the long stall");
+      wait_status_bits(1 << ST_FRAME_BUSY | 1 << ST_MASK_PENDING, 1 << ST_FRAME_BUSY | 1 << ST_MASK_PENDING,
+                       "second frame waiting for the staging register");
+      reg_read(FRAME_CYCLES_ADDR, data);
+      check(data >= 1536 && data <= FRAME_LIMIT, $sformatf("FRAME_CYCLES %0d before the long stall", data));
+      wait_cycles(66000);
+      expect_reg(STATUS_ADDR, 32'hFF, 1 | 1 << ST_FRAME_BUSY | 1 << ST_MASK_PENDING, "frame still held");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, good + 1, "one frame completed before the long stall");
+      u_mask.ready_percent = 100;
+      wait_masks("frames around the long stall");
+      good += 2;
+      expect_reg(FRAME_CYCLES_ADDR, 32'hFFFF_FFFF, 32'hFFFF, "FRAME_CYCLES saturated");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, good, "frames after the long stall");
+      offer_frame(WORKLOAD, good);
+      wait_masks("frame after the long stall");
+      good++;
+      reg_read(FRAME_CYCLES_ADDR, data);
+      check(data >= 1536 && data <= FRAME_LIMIT, $sformatf("FRAME_CYCLES %0d after the long stall", data));
+      expect_errors(0, "after the long stall");
+    endtask
+
+    // TEST: SCAN MODE
+    // Both reset pins act directly in scan_mode, so the stream readies fall at the first clk
+    // edge after rst_n, where the synchronizer would take two or three. The shift itself is not
+    // compared, because the chains exist only after stitching. It runs with both resets held,
+    // which keeps every port closed, and the block must then come back from a functional reset
+    // with a fresh image.
+    static task automatic test_scan();
+      realtime functional_period;
+      int base;
+      start_case(WORKLOAD);
+      play_frames(WORKLOAD, 0, 1);
+      wait_cycles(50);
+      check(feat_tready === 1'b1 && wload_tready === 1'b1, "stream readies low before scan_mode");
+
+      // resets bypass their synchronizers
+      @(negedge clk);
+      scan_mode = 1;
+      #(clk_period / 8.0);
+      rst_n = 0;
+      presetn = 0;
+      u_mask.discard = 1;
+      @(posedge clk);
+      #(clk_period / 8.0);
+      check(feat_tready === 1'b0 && wload_tready === 1'b0 && mask_tvalid === 1'b0,
+            $sformatf("rst_n in scan_mode left a port open after the first clk edge: %b %b %b",
+                      feat_tready, wload_tready, mask_tvalid));
+
+      // shift and capture at the 10 ns shift clock
+      functional_period = clk_period;
+      @(negedge clk);
+      clk_period = 10.0;
+      for (int pattern = 0; pattern < 6; pattern++) begin
+        @(negedge clk);
+        scan_en = 1;
+        for (int shift = 0; shift < 40; shift++) begin
+          scan_in = 16'($urandom());
+          @(negedge clk);
+        end
+        scan_en = 0;
+        @(negedge clk);
+        check(feat_tready === 1'b0 && wload_tready === 1'b0 && mask_tvalid === 1'b0 && apb_pready === 1'b0,
+              $sformatf("a port opened during scan pattern %0d", pattern));
+      end
+      scan_in = '0;
+      clk_period = functional_period;
+      @(negedge clk);
+      scan_mode = 0;
+
+      // functional reset, then a fresh image and frames from a zero state
+      #(RESET_NS);
+      rst_n = 1;
+      presetn = 1;
+      u_mask.discard = 0;
+      wait_config("after scan");
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after scan");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR after scan");
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after scan");
+      expect_reg(STATUS_ADDR, 32'hFFFF, 0, "STATUS after scan");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 0, "FRAME_COUNT after scan");
+      load_pairs(WORKLOAD, 0, IMAGE_PAIRS);
+      expect_errors(0, "image load after scan");
+      reg_write(CTRL_ADDR, 1);
+      base = u_mask.frames;
+      play_frames(WORKLOAD, 0, 3);
+      check(u_mask.frames == base + 4, "frames after scan");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 4, "FRAME_COUNT after scan and four frames");
+      expect_errors(0, "end of scan test");
     endtask
 
     // TEST: REGISTER MAP
@@ -929,6 +1038,36 @@ module penticton_tb;
       expect_reg(WLOAD_WORDS_ADDR, 32'hFFF, 4, "words of the waiting load");
       expect_errors(0, "waiting load");
 
+      // WLOAD_ADDR written while a load is open: the load keeps its address and no further
+      // load is armed. The pairs at 640 are spoiled first, so the frame below shows where the
+      // packet went, and a write at 0 would spoil the input projection.
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      push_pairs(WORKLOAD, 640, 16, 1);
+      wait_source_empty(1, "garbage at 640");
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      start = u_wload.accepted;
+      u_wload.gap_percent = 90;
+      push_pairs(WORKLOAD, 640, 16);
+      while (u_wload.accepted < start + 4) @(posedge clk);
+      reg_write(WLOAD_ADDR_ADDR, 0);
+      expect_reg(STATUS_ADDR, 32'hFF, 1 << ST_LOAD_OPEN | 1 << ST_LOAD_ARMED, "WLOAD_ADDR written during the load");
+      check(u_wload.queued() > 8, "the load ended before the WLOAD_ADDR write was checked");
+      wait_source_empty(1, "load with a WLOAD_ADDR write inside");
+      u_wload.gap_percent = 0;
+      expect_reg(STATUS_ADDR, 32'hFF, 0, "no load armed after the tlast");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFF, 16, "words of the load with a WLOAD_ADDR write inside");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR holds the value written during the load");
+      expect_errors(0, "load with a WLOAD_ADDR write inside");
+      push_pairs(WORKLOAD, 0, 4, 1);
+      wait_source_empty(1, "packet after the load");
+      expect_errors(ERR_WLOAD_DROPPED, "packet after a load that met a WLOAD_ADDR write");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFF, 16, "words after the dropped packet");
+      reg_write(CTRL_ADDR, 1);
+      offer_frame(WORKLOAD, frame);
+      frame++;
+      wait_masks("frame after the load with a WLOAD_ADDR write inside");
+      reg_write(CTRL_ADDR, 0);
+
       // rst_n in mid-packet: the rest is dropped, never written
       reg_write(WLOAD_ADDR_ADDR, 600);
       interrupted_load(600, 40);
@@ -1075,6 +1214,52 @@ module penticton_tb;
       expect_errors(0, "after the reset sweep");
     endtask
 
+    // A WLOAD_ADDR write whose setup phase is on the 1st to 5th pclk edge after a reset pin
+    // rises, so one of them meets the first cycle after the reset. The write waits for the
+    // resend and arms a load. After rst_n the register side may still see the core in reset
+    // for the first 3 edges, and then the write only updates the pclk copy.
+    static task automatic first_cycle_writes();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] value;
+      bit slverr;
+      bit completed;
+      reg_write(CTRL_ADDR, 0);
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+          string what;
+          string pin;
+          pin = kind == 0 ? "rst_n" : "presetn";
+          what = $sformatf("WLOAD_ADDR write on pclk edge %0d after %s", edge_index, pin);
+          value = 200 + 16 * kind + edge_index;
+          if (kind == 0) begin
+            random_phase();
+            rst_n = 0;
+            u_mask.discard = 1;
+            u_mask.flush();
+            #(RESET_NS);
+            rst_n = 1;
+            u_mask.discard = 0;
+          end else begin
+            #($urandom_range(0, 9973) / 1000.0);
+            presetn = 0;
+            #(RESET_NS);
+            presetn = 1;
+          end
+          repeat (edge_index - 1) @(posedge pclk);
+          if (edge_index > 1) #1;
+          u_apb.transfer(1, WLOAD_ADDR_ADDR, value, data, slverr, completed);
+          check(completed && !slverr, {what, ": did not complete"});
+          wait_config(what);
+          expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, value, what);
+          read_status(status);
+          check(status[7:0] === 8'(1 << ST_LOAD_ARMED) || (kind == 0 && edge_index <= 3 && status[7:0] === 8'd0),
+                $sformatf("%s: status %h", what, status));
+        end
+      end
+      expect_errors(0, "after the first-cycle writes");
+    endtask
+
     static task automatic test_resets();
       int base;
       logic [31:0] data;
@@ -1183,6 +1368,7 @@ module penticton_tb;
 
       // resets swept across register transfers
       sweep_transfer_resets();
+      first_cycle_writes();
       core_reset_pulse();
       reg_write(CTRL_ADDR, 1);
       wait_config("after the sweep");
@@ -1283,13 +1469,13 @@ module penticton_tb;
       end
       "wload": begin
         min_checks = 150;
-        min_compared = 112;
+        min_compared = 128;
         watchdog_ns = 90000.0;
       end
       "stream_errors": begin
         min_checks = 200;
-        min_compared = 144;
-        watchdog_ns = 120000.0;
+        min_compared = 208;
+        watchdog_ns = 200000.0;
       end
       "enable_clear": begin
         min_checks = 1000;
@@ -1300,6 +1486,11 @@ module penticton_tb;
         min_checks = 100;
         min_compared = 16 * case_frames[LARGE_BIAS];
         watchdog_ns = 2200.0 * case_frames[LARGE_BIAS] + 50000.0;
+      end
+      "scan": begin
+        min_checks = 60;
+        min_compared = 96;
+        watchdog_ns = 60000.0;
       end
       "ring_reset": begin
         min_checks = 1000;
@@ -1374,6 +1565,14 @@ module penticton_tb;
     wait (started);
     if (test_name == "large_bias") begin
       steps::test_large_bias();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scan") begin
+      steps::test_scan();
       finish_run();
     end
   end
