@@ -87,7 +87,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
 CHECKS := $(BUILD)/checks
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: check-floorplan check-scan check-reset check-selftest sim-models
+.PHONY: check-floorplan check-scan check-reset check-read-wires check-selftest sim-models
 check-floorplan: $(BUILD)/placed.def
 	PLACED_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -96,6 +96,10 @@ check-scan: $(BUILD)/placed.def
 
 check-reset:
 	python3 scripts/reset_xcheck.py --work $(CHECKS)/reset
+
+# Read wires across each vertical cut of a half band; open, so not in CI.
+check-read-wires: $(PLACED)
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) CUT_DB=$< $(LAYOUT_TOOL) -exit scripts/read_wire_cuts.tcl
 
 check-selftest: $(BUILD)/placed.def
 	PLACED_DEF=$< CHECKS_WORK=$(CHECKS)/selftest bash tests/checks/run.sh
@@ -115,7 +119,7 @@ test-model:
 	python3 -m unittest discover -s tests/model
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: $(BUILD)/placed.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early

@@ -46,7 +46,18 @@ exists, so hold is not judged before it. Area is cells, taps and macros over the
      - 86,194
      - 66%
 
+   * - G (commit be5cca5, ``make place``)
+     - placement
+     - -2.36
+     - -2.36
+     - not judged
+     - not run
+     - not run
+     - 84,841
+     - 66%
+
 Records of the runs that decided something:
 
 * `First synthesis and the lane count <first_synthesis.rst>`_
 * `First placement <first_placement.rst>`_
+* `Lane control copies and the weight-load count <placement_g.rst>`_
