@@ -82,6 +82,8 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
 	$(call picture,$<,$@)
 
+include flow/route.mk
+
 # CHECKS
 # Measurements that sign-off does not make, on the placed design and on the RTL.
 CHECKS := $(BUILD)/checks

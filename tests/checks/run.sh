@@ -52,7 +52,7 @@ if python3 scripts/check_scan.py --def "$placed_def" --work "$work/scan_good" > 
             python3 scripts/check_scan.py --netlist "$work/scan_input.v" --work "$work/scan_input"
     fi
     if make_bad scan-enable "$netlist" "$work/scan_enable.v"; then
-        expect_failure chain_not_shifting '^chain +[0-9]+: .*bits differ\)?$' \
+        expect_failure chain_not_shifting '^chain +[0-9]+: .*FAIL' \
             python3 scripts/check_scan.py --netlist "$work/scan_enable.v" --work "$work/scan_enable"
     fi
 else

@@ -1,0 +1,93 @@
+source flow/settings/common.tcl
+source flow/settings/cts.tcl
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/6_place.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $barred_cells
+unset_dont_use $hold_cells
+unset_dont_use $gate_sizes
+set_thread_count $threads
+set_routing_layers -signal M2-M7 -clock $trunk_layers
+
+pad_rule_cells
+
+# TREE
+# The platform's clock wire estimate is far above the layers that the tree uses.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+detailed_placement
+
+# TRUNKS
+create_ndr -name $trunk_rule -spacing *2
+set trunks [trunk_nets]
+foreach net $trunks {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+puts "clock trunk nets: [llength $trunks]"
+
+create_ndr -name $macro_clock_rule -width $macro_clock_width -spacing *2
+set macro_nets [macro_clock_nets]
+foreach net $macro_nets {
+  assign_ndr -ndr $macro_clock_rule -net [$net getName]
+}
+puts "macro clock nets: [llength $macro_nets]"
+
+# PORT BUDGETS
+# With the tree built the budgets count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reports $build/reports
+file mkdir $reports
+report_worst_slack -max > $reports/cts_before_repair.txt
+report_tns -max >> $reports/cts_before_repair.txt
+report_worst_slack -min >> $reports/cts_before_repair.txt
+report_tns -min >> $reports/cts_before_repair.txt
+
+# REPAIR
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells are weak, and those on the shared write-data nets of the macros can break the
+# slew limit; repair that and take back any hold lost.
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+detailed_placement
+check_placement
+
+write_db $build/7_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set insertion [report_insertion clk {slow fast} $reports/cts_insertion.txt]
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency >> $reports/cts_skew.txt
+report_worst_slack -max > $reports/cts_slack.txt
+report_tns -max >> $reports/cts_slack.txt
+report_worst_slack -min >> $reports/cts_slack.txt
+report_tns -min >> $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/cts_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $reports/cts_endpoints.txt
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -fields {fanout capacitance slew} -digits 1 >> $reports/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_design_area > $reports/cts_area.txt
+
+dict for {corner figures} $insertion {
+  lassign $figures latest skew
+  if {$latest > $insertion_limit || $skew > $skew_limit} {
+    puts "WARNING: clk at $corner has [format %.1f $latest] ps of insertion and [format %.1f $skew] ps of skew"
+  }
+}

@@ -1,0 +1,121 @@
+# FAST CORNER
+# Hold is repaired at FF too. The macros have one view, so it serves both corners.
+set fast_libs {}
+foreach vt $threshold_voltages {
+  lappend fast_libs \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz
+}
+lappend fast_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram7_64x256.lib
+
+# The HB delay cells are freed for hold repair; the other bars stay.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# The clock gates may take larger sizes, so that each drives its branch without a buffer of
+# its own. No new gate is added: repair never inserts one.
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+# Slew at SS; typical reads about a third less, under its limit of 60 ps.
+set clock_max_slew 70
+
+# Trunk nets, which drive only buffers and clock gates, keep to these layers at double spacing.
+set trunk_layers M6-M7
+set trunk_rule clock_trunk
+
+# The macros' clock pins sit at the far end of the channels, where no cell can stand, so the
+# last net of each macro runs some 85 um. It asks for wide wire above M4, but the router
+# tapers it to the default width between the supply via stacks, and the pins of the outer
+# couples still see up to 86 ps of slew at TT.
+set macro_clock_rule clock_macro
+set macro_clock_width {M5 *2 M6:M7 *4}
+
+# REPAIR
+set setup_margin 0
+set hold_margin 6
+set repair_margin 10
+
+# LIMITS
+set insertion_limit 380
+set skew_limit 60
+
+# Clock nets whose loads are all buffers, inverters or clock gates.
+proc trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
+    set loads 0
+    set others 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] && [[$term getMTerm] getIoType] ne "INPUT"} continue
+      set master [[[$term getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} { incr loads } else { incr others }
+    }
+    if {$loads > 0 && $others == 0} { lappend trunks $net }
+  }
+  return $trunks
+}
+
+# Nets that drive a macro's clock pin.
+proc macro_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
+  return $nets
+}
+
+# Insertion delay and its spread over every clock pin of the clk registers and macros, per
+# corner. Each pin counts midway between its early and late arrival, derates included.
+proc report_insertion {clock corners file} {
+  set channel [open $file w]
+  set pins {}
+  set macro_pins {}
+  catch { set macro_pins [get_pins -quiet */clk] }
+  foreach pin [concat [all_registers -clock $clock -clock_pins] $macro_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set pins [dict values $pins]
+  set head "($clock ^) r "
+  set result {}
+  foreach corner $corners {
+    set times {}
+    set worst_pin ""
+    set missed 0
+    foreach pin $pins {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        incr missed
+        continue
+      }
+      lappend times [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+    if {![llength $times]} {
+      puts $channel "$corner: no clock pin of $clock was timed"
+      error "report_insertion: no clock pin of $clock was timed at $corner"
+    }
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times 0] earliest first
+    lassign [lindex $times end] latest last
+    set sum 0.0
+    foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
+    set mean [expr {$sum / [llength $times]}]
+    puts $channel [format "%s: %d pins (%d untimed), insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
+      $corner [llength $times] $missed $earliest $latest $mean [expr {$latest - $earliest}]]
+    puts $channel "  earliest $first"
+    puts $channel "  latest $last"
+    dict set result $corner [list $latest [expr {$latest - $earliest}]]
+  }
+  close $channel
+  return $result
+}

@@ -1,0 +1,83 @@
+import argparse
+import fnmatch
+import re
+import sys
+
+import klayout.db as kdb
+
+
+def layer_map_from_tech(path):
+    # The LEF/DEF layer map of a KLayout technology file, read at run time.
+    text = open(path).read()
+    block = re.search(r"<lefdef>.*?<layer-map>(.*?)</layer-map>", text, re.S)
+    if not block:
+        sys.exit(f"{path}: no LEF/DEF layer map")
+    entries = re.findall(r"'([^']+)'", block.group(1))
+    if not entries:
+        sys.exit(f"{path}: empty LEF/DEF layer map")
+    layer_map = kdb.LayerMap()
+    for index, entry in enumerate(entries):
+        layer_map.map(entry, index)
+    return layer_map, len(entries)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("tech_file")
+    parser.add_argument("gds_out")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--empty", nargs="*", default=[],
+                        help="cells that may stay without a layout (black boxes)")
+    args = parser.parse_args()
+
+    layer_map, count = layer_map_from_tech(args.tech_file)
+
+    # DESIGN
+    # Cells come in as empty shells that the layouts below fill; the design's own wiring,
+    # vias and pins come from the DEF.
+    options = kdb.LoadLayoutOptions()
+    lefdef = options.lefdef_config
+    lefdef.lef_files = args.lef
+    lefdef.read_lef_with_def = False
+    lefdef.macro_resolution_mode = 2
+    lefdef.layer_map = layer_map
+    lefdef.create_other_layers = False
+    lefdef.produce_cell_outlines = False
+    layout = kdb.Layout()
+    layout.read(args.def_file, options)
+    top_cells = layout.top_cells()
+    if len(top_cells) != 1:
+        sys.exit(f"{args.def_file}: {len(top_cells)} top cells")
+    top = top_cells[0]
+    shells = {layout.cell(index).name for index in top.each_child_cell()}
+
+    # CELL LAYOUTS
+    merge = kdb.LoadLayoutOptions()
+    merge.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in args.gds:
+        layout.read(path, merge)
+
+    missing = []
+    for name in sorted(shells):
+        cell = layout.cell(name)
+        if cell is None or (cell.is_empty() and cell.child_cells() == 0):
+            if not any(fnmatch.fnmatch(name, pattern) for pattern in args.empty):
+                missing.append(name)
+    if missing:
+        sys.exit("cells without a layout: " + ", ".join(missing))
+
+    # Cells of the libraries that the design does not use are dropped.
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
+    if len(layout.top_cells()) != 1:
+        sys.exit("more than one top cell after the merge")
+
+    layout.write(args.gds_out)
+    print(f"{args.gds_out}: top cell {top.name}, {len(shells)} cell masters, {count} mapped layers")
+
+
+if __name__ == "__main__":
+    main()
