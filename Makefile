@@ -127,7 +127,7 @@ early: $(BUILD)/placed.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
 
 # Every step runs, and the last line counts them; any failure fails the whole.
-CI_STEPS := test-model function place picture early check-floorplan check-scan check-reset check-selftest
+CI_STEPS := test-model function place picture early check-floorplan check-scan check-reset check-selftest gds views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -55,9 +55,19 @@ exists, so hold is not judged before it. Area is cells, taps and macros over the
      - not run
      - 84,841
      - 66%
+   * - H (commit 9f9a80c, ``make gds views`` from run G)
+     - detailed route, GDS
+     - +25.1
+     - 0
+     - +4.7
+     - none on real tracks
+     - 0
+     - 84,687 logic, 118,000 with tree and hold cells
+     - 67%
 
 Records of the runs that decided something:
 
 * `First synthesis and the lane count <first_synthesis.rst>`_
 * `First placement <first_placement.rst>`_
 * `Lane control copies and the weight-load count <placement_g.rst>`_
+* `First routed layout <first_route.rst>`_
