@@ -62,7 +62,7 @@ exists, so hold is not judged before it. Area is cells, taps and macros over the
      - +4.7
      - none on real tracks
      - 0
-     - 84,687 logic, 118,000 with tree and hold cells
+     - 84,687 synthesized
      - 67%
 
 Records of the runs that decided something:
