@@ -75,3 +75,9 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_frame_cycles"  # FIGURE frame_cycles from the workload run
 max = 1800
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # fixed at RTL freeze: die 349.218 x 250.56 um, 62% start, 1.4:1
+min = 87400
+max = 87600
