@@ -1,0 +1,71 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN).,odb def gds v spef) $(HANDOFF)/rule_report.txt
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+HANDOFF_SCRIPT := python3 scripts/handoff_manifest.py
+HANDOFF_SET := --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
+HANDOFF_CHECK_INPUTS := --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --interface doc/interface.rst --floorplan flow/settings/floorplan.tcl
+
+.PHONY: handoff handoff-selftest
+handoff: $(HANDOFF)/manifest.rst
+
+# One layout session with a log of its own: $(1) is the script, $(2) the log and $(3) settings.
+define handoff_session
+	mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(3) \
+	$(LAYOUT_TOOL) -exit $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+# COPIES
+# The finish writes the parasitics with the DEF.
+$(FINAL_DIR)/$(DESIGN).spef: $(FINAL_DEF) ;
+
+# check-rules writes the rule report by hand, outside the build.
+$(FINAL_DIR)/rule_report.txt: $(FINAL_DEF)
+	@echo "$@ is missing or older than $<: run make check-rules first"; exit 1
+
+$(HANDOFF)/$(DESIGN).odb: $(FINISHED)
+	$(handoff_copy)
+
+$(addprefix $(HANDOFF)/$(DESIGN).,def gds v spef): $(HANDOFF)/%: $(FINAL_DIR)/%
+	$(handoff_copy)
+
+$(HANDOFF)/rule_report.txt: $(FINAL_DIR)/rule_report.txt
+	$(handoff_copy)
+
+# VIEWS
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN).odb $(COMMON) flow/handoff.tcl
+	$(call handoff_session,flow/handoff.tcl,handoff_abstract)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(CONSTRAINTS) $(COMMON) \
+  flow/settings/cts.tcl flow/handoff_sdc.tcl
+	$(call handoff_session,flow/handoff_sdc.tcl,handoff_sdc_$*,VIEW_MODE=$*)
+
+# Each mode and corner has a session of its own, so that no other corner's delays leak into it.
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(CONSTRAINTS) $(COMMON) \
+  flow/handoff_view.tcl
+	$(call handoff_session,flow/handoff_view.tcl,handoff_view_$*,\
+	  VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)))
+
+# CHECK AND MANIFEST
+$(HANDOFF)/view_check.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py doc/interface.rst flow/settings/floorplan.tcl
+	@mkdir -p $(BUILD)/logs
+	$(HANDOFF_SCRIPT) check $(HANDOFF) $(HANDOFF_SET) $(HANDOFF_CHECK_INPUTS) --report $(BUILD)/logs/handoff_check.txt \
+	  > $(BUILD)/logs/handoff_check.log 2>&1 || { cat $(BUILD)/logs/handoff_check.log; exit 1; }
+	cp $(BUILD)/logs/handoff_check.txt $@
+
+$(HANDOFF)/manifest.rst: $(HANDOFF)/view_check.txt
+	$(HANDOFF_SCRIPT) manifest $(HANDOFF) $(HANDOFF_SET) --build $(BUILD) --database $(FINISHED) --output $@
+
+# Bad copies of the views, each of which must fail its own check and no other. About three minutes.
+handoff-selftest: $(HANDOFF)/view_check.txt
+	$(HANDOFF_SCRIPT) selftest $(HANDOFF) $(HANDOFF_SET) $(HANDOFF_CHECK_INPUTS) --work $(BUILD)/checks/handoff_selftest
