@@ -83,6 +83,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
 	$(call picture,$<,$@)
 
 include flow/route.mk
+include flow/handoff.mk
 
 # CHECKS
 # Measurements that sign-off does not make, on the placed design and on the RTL.
@@ -93,15 +94,31 @@ NLDM := $(PLATFORM_DIR)/lib/NLDM
 check-floorplan: $(BUILD)/placed.def
 	PLACED_DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
-check-scan: $(BUILD)/placed.def
+# The chains are stitched again by clock leaf in the tree step, so the shift runs on the final layout.
+check-scan: $(FINAL_DEF)
 	python3 scripts/check_scan.py --def $< --work $(CHECKS)/scan
 
 check-reset:
 	python3 scripts/reset_xcheck.py --work $(CHECKS)/reset
 
-# Read wires across each vertical cut of a half band; open, so not in CI.
-check-read-wires: $(PLACED)
-	THREADS=$(THREADS) BUILD_DIR=$(BUILD) CUT_DB=$< $(LAYOUT_TOOL) -exit scripts/read_wire_cuts.tcl
+# Read wires routed across each vertical cut of a half band, against the tracks that it offers.
+check-read-wires: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	THREADS=$(THREADS) BUILD_DIR=$(BUILD) CUT_DB=$(FINISHED) READ_NETS=$(CHECKS)/read_nets.txt \
+	  $(LAYOUT_TOOL) -exit scripts/read_wire_cuts.tcl > $(CHECKS)/read_nets.log 2>&1 || { tail -20 $(CHECKS)/read_nets.log; exit 1; }
+	grep 'half band' $(CHECKS)/read_nets.log
+	python3 scripts/cut_usage.py --def $< --read-nets $(CHECKS)/read_nets.txt --report $(CHECKS)/cut_usage.txt
+
+# Every net of the layout listed as a read net must break the limit.
+.PHONY: check-read-wires-selftest
+check-read-wires-selftest: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/read_wires_bad
+	awk '/^NETS/ {inside = 1; next} /^END NETS/ {inside = 0} inside && $$1 == "-" {print $$2}' $< \
+	  > $(CHECKS)/read_wires_bad/all_nets.txt
+	python3 scripts/cut_usage.py --def $< --read-nets $(CHECKS)/read_wires_bad/all_nets.txt \
+	  --report $(CHECKS)/read_wires_bad/cut_usage.txt > $(CHECKS)/read_wires_bad/check.log 2>&1; status=$$?; \
+	  cat $(CHECKS)/read_wires_bad/check.log; \
+	  test $$status -ne 0 && grep -q 'read wires routed across it: .* FAIL' $(CHECKS)/read_wires_bad/check.log
 
 check-selftest: $(BUILD)/placed.def
 	PLACED_DEF=$< CHECKS_WORK=$(CHECKS)/selftest bash tests/checks/run.sh
@@ -123,10 +140,14 @@ check-scan-reset-selftest: $(FINAL_DEF)
 # Insertion delay and skew over every register and macro clock pin, one session a corner.
 .PHONY: check-clock check-routed check-routed-selftest
 check-clock: $(FINAL_DEF)
-	@mkdir -p $(CHECKS); failed=0; for corner in slow typical fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock_$$corner.txt ROUTED_DEF=$(FINAL_DEF) \
-	  ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef openroad -no_init -exit scripts/clock_report.tcl \
-	    > $(CHECKS)/clock_$$corner.log 2>&1 || failed=1; cat $(CHECKS)/clock_$$corner.txt; \
+	@mkdir -p $(CHECKS); for corner in slow typical fast; do \
+	  rm -f $(CHECKS)/clock_$$corner.txt; \
+	  { CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock_$$corner.txt ROUTED_DEF=$(FINAL_DEF) \
+	    ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECKS)/clock_$$corner.log 2>&1; echo $$? > $(CHECKS)/clock_$$corner.status; } & \
+	done; wait; failed=0; for corner in slow typical fast; do \
+	  cat $(CHECKS)/clock_$$corner.txt || failed=1; \
+	  test "$$(cat $(CHECKS)/clock_$$corner.status)" = 0 || failed=1; \
 	done; test $$failed -eq 0
 
 # Wiring, supplies, macros, router DRC, constraints and slack of the finished layout. Its shift
@@ -141,6 +162,12 @@ check-routed-selftest: $(FINAL_DEF)
 	ROUTED_WORK=$(CHECKS)/routed_selftest ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	  ROUTE_DRC=$(BUILD)/reports/route_drc.rpt FLOW_INSERTION=$(BUILD)/reports/route_insertion.txt \
 	  bash tests/checks/routed.sh
+
+# Hold cells of the finished layout by the kind of endpoint behind them.
+.PHONY: hold-split
+hold-split: $(FINAL_DEF)
+	HOLD_DEF=$< HOLD_REPORT=$(FINAL_DIR)/hold_split.txt openroad -no_init -exit scripts/hold_split.tcl
+	cat $(FINAL_DIR)/hold_split.txt
 
 # Product rules on the routed layout; the report goes with the hand-over.
 .PHONY: check-rules check-rules-selftest
@@ -170,31 +197,31 @@ function:
 early: $(BUILD)/placed.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
 
-# Two lanes run side by side: the function checks on 4 cores and the layout on the rest. In
-# each lane every step runs, and the last line counts them; any failure fails the whole.
+# CI
+# Two lanes run side by side: the function checks on 4 cores and the layout on the rest. The
+# layout lane builds the design to GDS and views, then runs the checks of the finished layout
+# four at a time, with every built file held as it is so that no two steps rebuild it. Each step
+# runs whatever the others do, prints its time, and any failure fails the whole.
 CI_FUNCTION := test-model function check-reset
-CI_LAYOUT := place picture early check-floorplan check-scan check-selftest gds views \
-  equiv equiv-selftest check-rules check-rules-selftest check-scan-reset check-scan-reset-selftest check-clock
+CI_BUILD := place picture early check-floorplan check-selftest gds views
+CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
+  check-rules check-rules-selftest
+CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
+  $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+CI_LOGS := $(BUILD)/ci
 
-.PHONY: ci ci-lane
-ci-lane:
-	@passed=0; failed=0; \
-	for step in $(STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
+.PHONY: ci
 ci:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory ci-lane STEPS="$(CI_FUNCTION)" THREADS=4 > $(BUILD)/ci_function.log 2>&1 & \
-	function_lane=$$!; \
-	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_LAYOUT)"; layout=$$?; \
+	@mkdir -p $(CI_LOGS)
+	@MAKE_FLAGS="BUILD=$(BUILD) THREADS=4" bash scripts/ci_lane.sh 1 $(CI_LOGS)/function $(CI_FUNCTION) \
+	  > $(CI_LOGS)/function.txt 2>&1 & function_lane=$$!; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=8" bash scripts/ci_lane.sh 1 $(CI_LOGS)/build $(CI_BUILD); build=$$?; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=2 SIM_THREADS=2 $(foreach file,$(CI_BUILT),-o $(file))" \
+	  bash scripts/ci_lane.sh 4 $(CI_LOGS)/checks $(CI_CHECKS); checks=$$?; \
 	wait $$function_lane; function=$$?; \
-	echo "== function lane"; cat $(BUILD)/ci_function.log; \
-	echo "function lane exit $$function, layout lane exit $$layout"; \
-	test $$function -eq 0 -a $$layout -eq 0
+	echo "== function lane"; cat $(CI_LOGS)/function.txt; \
+	echo "function lane exit $$function, build exit $$build, checks exit $$checks"; \
+	test $$function -eq 0 -a $$build -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
+source flow/settings/scan.tcl
 
 define_corners slow fast
 read_lef $tech_lef
@@ -24,6 +25,56 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 detailed_placement
+
+# SCAN CHAINS BY LEAF
+# Stitched by location before the tree, 13,145 of 21,904 hops in run N joined flops on different
+# leaves, and those took all 17,459 of the scan hops' hold cells; hops within a leaf took none.
+# The chains are stitched again here, leaf by leaf: leaves in a serpentine of their centres, and
+# each leaf's flops by a nearest-neighbour walk from where the last leaf ended.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stripe [expr {int($scan_stripe * $dbu)}]
+set leaves {}
+dict for {net members} [flops_by_leaf] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $members]
+  set centre_x [expr {int($sum_x / $count)}]
+  set centre_y [expr {int($sum_y / $count)}]
+  lappend leaves [concat [serpentine_key $centre_x $centre_y $stripe] [list $members]]
+}
+set leaves [lsort -integer -index 0 [lsort -integer -index 1 $leaves]]
+set flops {}
+set last_x 0
+set last_y 0
+foreach leaf $leaves {
+  set left [lindex $leaf 2]
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend flops $inst
+    lassign [$inst getLocation] last_x last_y
+  }
+}
+puts "scan flops: [llength $flops] on [llength $leaves] clock nets"
+stitch_chains $flops
 
 # TRUNKS
 create_ndr -name $trunk_rule -spacing *2

@@ -9,7 +9,7 @@ VIEW_CORNERS := slow typical fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
 
 ROUTE_SETTINGS := $(COMMON) flow/settings/cts.tcl flow/settings/route.tcl
-INPUTS_cts := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/cts.tcl
+INPUTS_cts := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/settings/scan.tcl flow/cts.tcl
 INPUTS_groute := $(CLOCKED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/settings/floorplan.tcl flow/global_route.tcl
 INPUTS_droute := $(GROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/detail_route.tcl
 INPUTS_finish := $(ROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/finish.tcl
@@ -62,3 +62,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 routed-picture: $(FINAL_DIR)/routed.png
 $(FINAL_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl $(COMMON)
 	$(call picture,$<,$@)
+
+# The README's picture: the full-size one cut to 600 pixels and 64 colours. Made by hand and
+# committed, with ImageMagick's convert.
+.PHONY: readme-picture
+readme-picture: $(FINAL_DIR)/routed.png
+	convert $< -resize 600x -colors 64 PNG8:doc/images/routed.png

@@ -17,6 +17,7 @@ MODULE = re.compile(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", re.M | re.S)
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7")
 SHIFT = re.compile(r"^SHIFT (\d+) ([01xz]+) ([01xz]+)\s*$", re.M)
+FIRST_STAGE = re.compile(r"_sync[./]stage1\b")
 
 WRITE_NETLIST = """\
 set platform {platform}
@@ -172,6 +173,25 @@ def main():
     # scan_in is unknown before cycle 0, so a chain of N flops first shows a known bit on line N.
     # Bit i of each logged vector is the character counted from the right.
     print(f"scan shift: {chains} chains, {len(rows) - 1} cycles at 100 MHz, scan_mode = scan_en = 1")
+
+    # BALANCE
+    # The longest chain may be at most 10 % above the shortest, and no chain ends on the first
+    # stage of a synchronizer.
+    lengths = [len(members) for members, _ in structure]
+    spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else float("inf")
+    endings = [members[-1] for members, _ in structure if members and FIRST_STAGE.search(members[-1])]
+    problems = []
+    if spread > 10.0:
+        problems.append(f"spread {spread:.2f} % over 10 %")
+    if endings:
+        problems.append(f"ends on {', '.join(endings)}")
+    detail = f" ({'; '.join(problems)})" if problems else ""
+    print(f"chain balance: {min(lengths)} to {max(lengths)} flops, {spread:.2f} % spread, "
+          f"{len(endings)} synchronizer first stages at chain ends {'FAIL' if problems else 'PASS'}{detail}")
+    if problems:
+        failures += 1
+    else:
+        passes += 1
     for chain, (members, parity) in enumerate(structure):
         inputs = [row[1][-1 - chain] for row in rows]
         outputs = [row[2][-1 - chain] for row in rows]

@@ -60,11 +60,34 @@ def scan_mode_cut(source, target):
     Path(target).write_text(text)
 
 
+def scan_unbalanced(source, target):
+    # Flop 100 of chain 0 and flop 1000 of chain 1 trade scan inputs and the chains trade output
+    # ports, so every flop stays in a chain that shifts, but one chain is far longer than the other.
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+    import check_scan
+    text = Path(source).read_text()
+    chains = check_scan.trace_chains(text, int(check_scan.settings_value("scan_chains")))
+    first, second = chains[0][0][100], chains[1][0][1000]
+    nets = {}
+    for name in (first, second):
+        match = re.search(rf"^\s*SDFHx\d_ASAP7_75t_L {re.escape(name)}\s+\((?:[^;]*?)\.SI\(([^)]+)\)", text, re.M)
+        if not match:
+            sys.exit(f"cannot make the bad input: no SI pin on {name}")
+        nets[name] = match.group(1).strip()
+    for name, other in ((first, second), (second, first)):
+        text = edit(text, rf"^(\s*SDFHx\d_ASAP7_75t_L {re.escape(name)}\s+\((?:[^;]*?)\.SI\()[^)]+\)",
+                    lambda match: match.group(1) + nets[other] + " )", f"the SI pin of {name}")
+    # The two tails now end at each other's output port, so the ports trade their nets too.
+    text = re.sub(r"\bscan_out\[([01])\]", lambda match: f"scan_out[{1 - int(match.group(1))}]", text)
+    Path(target).write_text(text)
+
+
 KINDS = {
     "pin": pin_on_wrong_edge,
     "orientation": macro_turned,
     "scan-input": scan_input_tied,
     "scan-enable": scan_enable_tied,
+    "scan-unbalanced": scan_unbalanced,
     "reset": reset_removed,
     "scan-mode": scan_mode_cut,
 }

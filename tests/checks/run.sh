@@ -51,6 +51,10 @@ if python3 scripts/check_scan.py --def "$placed_def" --work "$work/scan_good" > 
         expect_failure chain_broken '^scan shift: FAIL \(chain [0-9]+: after [0-9]+ flops' \
             python3 scripts/check_scan.py --netlist "$work/scan_input.v" --work "$work/scan_input"
     fi
+    if make_bad scan-unbalanced "$netlist" "$work/scan_unbalanced.v"; then
+        expect_failure chains_unbalanced '^chain balance: .*spread .*FAIL' \
+            python3 scripts/check_scan.py --netlist "$work/scan_unbalanced.v" --work "$work/scan_unbalanced"
+    fi
     if make_bad scan-enable "$netlist" "$work/scan_enable.v"; then
         expect_failure chain_not_shifting '^chain +[0-9]+: .*FAIL' \
             python3 scripts/check_scan.py --netlist "$work/scan_enable.v" --work "$work/scan_enable"
