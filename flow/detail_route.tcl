@@ -84,7 +84,8 @@ route_and_extract
 # HOLD ECO
 # The late macro clocks at FF leave some write-data pins short of their 50 ps of hold once the
 # wires are extracted. Delay cells go in and only the nets that they touch are routed again,
-# for a second round where the routing of the first leaves a miss.
+# for a second round where the routing of the first leaves an endpoint inside the margin.
+tighten_macro_hold
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -94,7 +95,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   route_and_extract
   set hold_slack [sta::worst_slack_cmd min]
   puts "hold ECO round $round: worst hold slack [format %.2f [expr {$hold_slack * 1e12}]] ps"
-  if {$hold_slack >= 0} break
+  if {$hold_slack * 1e12 >= $eco_hold_margin} break
 }
 
 # SLEW ECO

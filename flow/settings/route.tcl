@@ -10,9 +10,19 @@ set layer_adjustments {M2 0.45 M3 0.35 M4-M5 0.2 M6-M7 0.15}
 # REPAIR
 set route_setup_margin 0
 set route_hold_margin 4
-# Sign-off read the routed hold at FF some 5 ps below the flow on macro inputs behind the
-# buffered macro clocks (run L), so the ECO on extracted wires keeps a wider margin.
+# On run N sign-off read hold at FF below the flow by 3.7 ps on average and up to 9.8 ps at
+# macro write-data pins, most of it on the long macro clock nets, and by 0.5 ps on average at
+# registers (3,000 worst endpoints). The ECO keeps 8 ps everywhere, and the macro clock pins carry
+# 4 ps more hold uncertainty than the clock's 8 ps in func, so that the margin is spent only where
+# the gap is. In shift the timer leaves the macro clocks behind the held clock gates untimed, and a
+# pin uncertainty there brought up a path that sign-off does not time, so shift is left alone.
 set eco_hold_margin 8
+set macro_hold_uncertainty 12
+
+proc tighten_macro_hold {} {
+  set_mode func
+  set_clock_uncertainty -hold $::macro_hold_uncertainty [get_pins */clk]
+}
 set hold_rounds 2
 
 # The hold ECO's delay cells are weak, and on the macros' shared write-data nets a few break the
