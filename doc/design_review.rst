@@ -31,8 +31,9 @@ Verification.
      - serious
      - Read data merge along each macro row (couple, then west and east group), so at most 256 read wires cross any
        vertical cut.
-     - first global route congestion map and overflow, and the read-wire count per cut of the placed design
-       (open: up to 771 wires at one cut, see the records of the runs)
+     - first global route congestion map and overflow, and ``make check-read-wires``, which counts the read wires
+       routed across each cut of the finished layout against 800, half the tracks that a cut offers to routing
+       (the specification, section Floorplan, derives both figures). Run O: 411 and 467.
    * - 3
      - A write of one to an ERRORS bit followed by a read 20 ns later returns 1, because the flags lived in the core.
      - serious

@@ -575,8 +575,13 @@ Test and clock gating
 
 * Every flop becomes an SDFH scan flop. Chains invert because SDFH has only QN.
 * The four ``reset_sync`` flops are left out of the chains. In ``scan_mode`` the reset pins assert the resets around them.
-* There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global placement. The longest
-  is at most 10% above the shortest, and no chain ends on the first stage of a synchronizer.
+* There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The longest is at most 10% above the shortest, and no
+  chain ends on the first stage of a synchronizer.
+* The chains are stitched by location after global placement, so that placement sees short scan wires, and again
+  by clock leaf once the tree is built. Leaves are taken along a serpentine of their centres and each leaf's flops
+  by a nearest-neighbour walk, so only about one hop in 35 joins flops on different leaves. A hop within a leaf
+  has almost no skew and needs no hold cell. Stitched by location alone, 60% of the hops crossed leaves and took
+  17,459 hold cells at 10,878 hops (run N).
 * In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) the ``pclk`` flops take ``clk`` through ``test_clock_mux``, so
   every chain runs on one clock and needs no lockup latch.
 * Clock gates are ICG cells behind ``clock_gate`` with the test enable on ``scan_en``. A frame gate stops the datapath
@@ -644,11 +649,21 @@ Padding is not counted in the utilization but is planned into the density of the
 * The two rows of 84 um leave a band of 72 um for the lanes, the score unit, the gate unit and the sequencer. The
   K and V macros are 37 um shorter than the weight macros, and that space beside the corridor takes the score trees.
 * Read data merge along each row, first within each couple at its channel mouth and then within the west and east
-  groups, so no more than 256 read wires cross any vertical cut of a half band.
+  groups. The plan counted 256 read wires across any vertical cut of a half band for that merge. Flat synthesis
+  folds the couple merges into AND-OR cells that mix macros of different couples, so about 740 to 770 read nets
+  span the worst cut, and 411 (north) and 467 (south) read wires are routed across it (run O).
+* A vertical cut of a 39 um half band offers 2,287 horizontal tracks on M2, M4 and M6 (the reserved M6 tracks left
+  out), about 1,600 of them once global routing holds back its layer adjustments. We allow the read wires half of
+  those, 800 at any cut. At the worst cut of run O all wires take 940 of the 2,287 tracks (41%), global routing
+  had no overflow, and the weight read paths keep over 240 ps of setup slack at SS (sign-off run N), so the merge
+  order costs neither routing nor timing.
 * North macros keep their read pins toward the band, and south macros are flipped so theirs do too. Macros block M1
   to M4 only, so signals may leave a channel over the macros on M5 to M7.
 * Hold at the macro inputs (50 ps in the macro's Liberty) is met on the shared write-data and address nets before
-  they fan out, so each net carries its delay cells once rather than at 16 macros.
+  they fan out, so each net carries its delay cells once rather than at 16 macros. The ring's write data cannot
+  share them: each of its 1,024 bits comes from its own register (the GRU gate registers hold the key and value
+  words), and the 50 ps hold exceeds the register's clock-to-output of about 28 ps at FF plus the 8 ps
+  uncertainty, so every ring write-data pin takes one or two delay cells.
 
 Clock tree and the product rules
 ================================

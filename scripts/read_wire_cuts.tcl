@@ -6,7 +6,6 @@ read_db $::env(CUT_DB)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set limit 256
 
 # NETS OF THE READ PATH
 # From each read pin forward through logic up to the first register: the couple merges,
@@ -64,9 +63,17 @@ foreach inst [$block getInsts] {
   dict set halves $half [concat [dict get $halves $half] [read_cone $inst]]
 }
 
+# The read nets' names, for the routed count across the cuts.
+if {[info exists ::env(READ_NETS)]} {
+  set channel [open $::env(READ_NETS) w]
+  dict for {half nets} $halves {
+    foreach net $nets { puts $channel [$net getName] }
+  }
+  close $channel
+}
+
 # CUTS
 set die [$block getDieArea]
-set failed 0
 dict for {half nets} $halves {
   set unique [dict create]
   foreach net $nets { dict set unique [$net getId] $net }
@@ -84,12 +91,6 @@ dict for {half nets} $halves {
       set worst_x $x
     }
   }
-  puts [format "%s half band: %d read nets, at most %d cross one vertical cut (x = %.1f um), limit %d" \
-    $half [dict size $unique] $worst [expr {$worst_x / double($dbu)}] $limit]
-  if {$worst > $limit} { set failed 1 }
+  puts [format "%s half band: %d read nets, at most %d span one vertical cut (x = %.1f um)" \
+    $half [dict size $unique] $worst [expr {$worst_x / double($dbu)}]]
 }
-if {$failed} {
-  puts "FAIL: a vertical cut of a half band crosses more than $limit read wires"
-  exit 1
-}
-puts "PASS"

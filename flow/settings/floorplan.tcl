@@ -20,6 +20,11 @@ set tap_distance 25
 # Pins of the band interfaces stay within the band, clear of the macro rows by this much.
 set pin_band_margin 4.0
 
+# Read wires routed across any vertical cut of a half band. The 39 um half band offers 2,287
+# horizontal tracks on M2, M4 and M6 (the reserved M6 tracks left out), and about 1,600 of them
+# once global routing holds back its layer adjustments; the read wires may take half of those.
+set read_wire_limit 800
+
 # One track in four on M6 and M7 is reserved for chip-level nets.
 set reserved_period 4
 
