@@ -55,7 +55,7 @@ module penticton_tb;
   realtime pclk_phase = 0;
   logic clk = 0;
   logic pclk = 0;
-  logic rst_n = 0;
+  logic rst_n = 0;                      // as the steps drive it, see PIN DRIVERS
   logic presetn = 0;
   longint cycle = 0;
   bit clocks_running = 0;
@@ -86,11 +86,27 @@ module penticton_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // PIN DRIVERS
+  // The steps set the variables above from inside a class, and the simulator of the gate-level
+  // runs does not evaluate a gate again when only a class has written its inputs. This process
+  // copies them to the pins in the same time step, so every pin has a writer at module scope.
+  logic         rst_n_pin = 0;
+  logic         presetn_pin = 0;
+  logic         scan_en_pin = 0;
+  logic         scan_mode_pin = 0;
+  logic [15:0]  scan_in_pin = '0;
+
+  always begin
+    wait ({rst_n_pin, presetn_pin, scan_en_pin, scan_mode_pin, scan_in_pin} !==
+          {rst_n, presetn, scan_en, scan_mode, scan_in});
+    {rst_n_pin, presetn_pin, scan_en_pin, scan_mode_pin, scan_in_pin} = {rst_n, presetn, scan_en, scan_mode, scan_in};
+  end
+
   penticton dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_pin),
     .pclk         (pclk),
-    .presetn      (presetn),
+    .presetn      (presetn_pin),
     .feat_tvalid  (feat_tvalid),
     .feat_tlast   (feat_tlast),
     .feat_tready  (feat_tready),
@@ -111,15 +127,15 @@ module penticton_tb;
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode),
-    .scan_in      (scan_in),
+    .scan_en      (scan_en_pin),
+    .scan_mode    (scan_mode_pin),
+    .scan_in      (scan_in_pin),
     .scan_out     (scan_out)
   );
 
   apb_master u_apb (
     .pclk    (pclk),
-    .presetn (presetn),
+    .presetn (presetn_pin),
     .psel    (apb_psel),
     .penable (apb_penable),
     .pwrite  (apb_pwrite),
@@ -148,7 +164,7 @@ module penticton_tb;
 
   mask_sink u_mask (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (rst_n_pin),
     .tvalid (mask_tvalid),
     .tready (mask_tready),
     .tdata  (mask_tdata),
@@ -215,11 +231,11 @@ module penticton_tb;
   realtime first_accept_after_release = 0;
   bit      accept_seen_after_release = 0;
 
-  always @(posedge rst_n) begin
+  always @(posedge rst_n_pin) begin
     core_release_time = $realtime;
     accept_seen_after_release = 0;
   end
-  always @(posedge presetn) begin
+  always @(posedge presetn_pin) begin
     apb_release_time = $realtime;
     accept_seen_after_release = 0;
   end
@@ -231,8 +247,8 @@ module penticton_tb;
     feat_accept = (feat_tvalid === 1'b1) && (feat_tready === 1'b1);
     wload_accept = (wload_tvalid === 1'b1) && (wload_tready === 1'b1);
     mask_accept = (mask_tvalid === 1'b1) && (mask_tready === 1'b1);
-    core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
-    apb_reset_edges_clk = (presetn === 1'b0) ? apb_reset_edges_clk + 1 : 0;
+    core_reset_edges = (rst_n_pin === 1'b0) ? core_reset_edges + 1 : 0;
+    apb_reset_edges_clk = (presetn_pin === 1'b0) ? apb_reset_edges_clk + 1 : 0;
 
     if (core_reset_edges >= 3) begin
       monitor_checks++;
@@ -240,21 +256,21 @@ module penticton_tb;
         fail($sformatf("port open during rst_n: feat_tready %b wload_tready %b mask_tvalid %b",
                        feat_tready, wload_tready, mask_tvalid));
     end
-    if (apb_reset_edges_clk >= 4 || (presetn === 1'b1 && $realtime - apb_release_time < 10.0) ||
-        (rst_n === 1'b1 && $realtime - core_release_time < 10.0)) begin
+    if (apb_reset_edges_clk >= 4 || (presetn_pin === 1'b1 && $realtime - apb_release_time < 10.0) ||
+        (rst_n_pin === 1'b1 && $realtime - core_release_time < 10.0)) begin
       monitor_checks++;
       if (feat_accept || wload_accept)
         fail($sformatf("beat accepted while the control values cannot have been resent: feat %b wload %b",
                        feat_accept, wload_accept));
     end
-    if (rst_n === 1'b1 && (feat_accept || wload_accept) && !accept_seen_after_release) begin
+    if (rst_n_pin === 1'b1 && (feat_accept || wload_accept) && !accept_seen_after_release) begin
       accept_seen_after_release = 1;
       first_accept_after_release = $realtime;
     end
   end
 
   always @(posedge pclk) begin
-    apb_reset_edges = (presetn === 1'b0) ? apb_reset_edges + 1 : 0;
+    apb_reset_edges = (presetn_pin === 1'b0) ? apb_reset_edges + 1 : 0;
     if (apb_reset_edges >= 3) begin
       monitor_checks++;
       if (apb_pready !== 1'b0) fail("apb_pready high during presetn");
@@ -767,6 +783,36 @@ module penticton_tb;
       play_frames(WORKLOAD, 0, 3);
       check(u_mask.frames == base + 4, "frames after scan");
       expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 4, "FRAME_COUNT after scan and four frames");
+      expect_errors(0, "after the frames that follow scan");
+
+      // presetn alone in scan_mode, with scan_en low: the register side runs on clk there, so
+      // the pulse clears CTRL, WLOAD_ADDR and ERRORS as a functional presetn would. The core
+      // keeps its frame count. scan_mode changes while both clocks are low.
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      push_pairs(WORKLOAD, 0, 1, 1);
+      wait_source_empty(1, "packet before presetn in scan_mode");
+      #200;
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, ERR_WLOAD_DROPPED, "ERRORS before presetn in scan_mode");
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 1, "CTRL before presetn in scan_mode");
+      @(negedge pclk);
+      @(negedge clk);
+      scan_mode = 1;
+      #(clk_period / 8.0);
+      presetn = 0;
+      #(RESET_NS);
+      presetn = 1;
+      wait_cycles(4);
+      @(negedge pclk);
+      @(negedge clk);
+      scan_mode = 0;
+      wait_config("after presetn in scan_mode");
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after presetn in scan_mode");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR after presetn in scan_mode");
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after presetn in scan_mode");
+      expect_reg(STATUS_ADDR, 32'hFF, 0, "STATUS after presetn in scan_mode");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 4, "FRAME_COUNT kept by presetn in scan_mode");
+      reg_write(CTRL_ADDR, 1);
+      play_frames(WORKLOAD, 4, 4);
       expect_errors(0, "end of scan test");
     endtask
 
