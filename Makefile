@@ -150,9 +150,8 @@ check-clock: $(FINAL_DEF)
 	  test "$$(cat $(CHECKS)/clock_$$corner.status)" = 0 || failed=1; \
 	done; test $$failed -eq 0
 
-# Wiring, supplies, macros, router DRC, constraints and slack of the finished layout. Its shift
-# session fails: with scan_en held at 1 the timer passes no rising edge through the clock gates,
-# so most shift endpoints have no bound there, while sign-off times them. Not in CI for that.
+# Wiring, supplies, macros, router DRC, constraints and slack of the finished layout in both
+# modes, about 7 minutes with its five sessions side by side (some 13 GB).
 check-routed: $(FINAL_DEF)
 	ROUTED_WORK=$(CHECKS)/routed ROUTED_DEF=$(FINAL_DEF) ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	  ROUTE_DRC=$(BUILD)/reports/route_drc.rpt bash scripts/check_routed.sh
@@ -222,6 +221,28 @@ ci:
 	echo "== function lane"; cat $(CI_LOGS)/function.txt; \
 	echo "function lane exit $$function, build exit $$build, checks exit $$checks"; \
 	test $$function -eq 0 -a $$build -eq 0 -a $$checks -eq 0
+
+# SIGN-OFF
+# From a clean checkout: the level from synthesis to GDS and views, the own scripts on that layout,
+# then the whole sign-off run. One line a script and the verdict; any failure fails the target.
+# Outside CI: about two hours and 36 GB.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 10
+OWN_CHECKS := check-floorplan check-scan check-reset check-scan-reset check-clock check-rules check-read-wires \
+  check-routed hold-split
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff_logs
+	@MAKE_FLAGS="BUILD=$(BUILD) THREADS=8" bash scripts/ci_lane.sh 1 $(BUILD)/signoff_logs/build gds views; build=$$?; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=2 SIM_THREADS=2 $(foreach file,$(CI_BUILT),-o $(file))" \
+	  bash scripts/ci_lane.sh 4 $(BUILD)/signoff_logs/checks $(OWN_CHECKS); checks=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_logs/signoff.log 2>&1; \
+	run=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(BUILD)/signoff_logs/signoff.log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff_logs/signoff.log | tail -1); \
+	echo "$${verdict:-SIGNOFF ERROR: no verdict, see $(BUILD)/signoff_logs/signoff.log}"; \
+	echo "build exit $$build, own scripts exit $$checks, sign-off exit $$run"; \
+	test $$build -eq 0 -a $$checks -eq 0 -a $$run -eq 0 && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
 
 clean:
 	rm -rf $(BUILD)

@@ -1,25 +1,46 @@
 #!/usr/bin/env bash
-# Sessions run one after another: each holds the routed design and its parasitics in memory.
+# Sessions run side by side and share THREADS. Each timing session holds the routed design and
+# its parasitics in memory, about 2.5 GB, and spends most of its time in one thread reading the SDC.
+# A session still running after ROUTED_TIME_LIMIT seconds is stopped and fails.
 set -u
 cd "$(dirname "$0")/.."
 
 work=${ROUTED_WORK:-build/routedcheck}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-export THREADS=${THREADS:-4}
+threads=${THREADS:-4}
+limit=${ROUTED_TIME_LIMIT:-1800}
 mkdir -p "$work"
 passed=0
 failed=0
+start=$SECONDS
 
-# session MODE CORNER STEPS: one timing view of the routed design.
-session() {
-    local mode=$1 corner=$2 steps=$3
-    local name="routed_${mode}_${corner}"
-    local start=$SECONDS
-    CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_STEPS="$steps" CHECK_REPORT="$work/$name.txt" \
+# SESSIONS
+# name mode corner steps; the layout session reads no timing data.
+sessions=(
+    "routed_layout func slow layout drc"
+    "routed_func_slow func slow constraints slack"
+    "routed_func_fast func fast slack"
+    "routed_shift_slow shift slow constraints slack"
+    "routed_shift_fast shift fast slack"
+)
+share=$(( threads / (${#sessions[@]} - 1) ))
+[ "$share" -ge 1 ] || share=1
+
+declare -A process
+for session in "${sessions[@]}"; do
+    read -r name mode corner steps <<< "$session"
+    rm -f "$work/$name.txt"
+    THREADS=$share CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_STEPS="$steps" CHECK_REPORT="$work/$name.txt" \
         /usr/bin/time -f "$name: %e s, %M kB" -o "$work/$name.time" \
-        openroad -no_init -exit scripts/check_routed.tcl > "$work/$name.log" 2>&1
-    local status=$?
-    local last
+        timeout "$limit" openroad -no_init -exit scripts/check_routed.tcl > "$work/$name.log" 2>&1 &
+    process[$name]=$!
+done
+
+# RESULTS
+for session in "${sessions[@]}"; do
+    read -r name _ <<< "$session"
+    wait "${process[$name]}"
+    status=$?
     last=$(tail -n 1 "$work/$name.txt" 2>/dev/null)
     grep -v '^[0-9]* passed, [0-9]* failed$' "$work/$name.txt" 2>/dev/null
     if [[ $last =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
@@ -33,13 +54,9 @@ session() {
         echo "$name: ended without its count (exit $status), see $work/$name.log"
         failed=$((failed + 1))
     fi
-    echo "($name: $((SECONDS - start)) s)"
-}
+    echo "($(cat "$work/$name.time" 2>/dev/null | tail -n 1))"
+done
 
-session func slow "layout drc constraints slack"
-session func fast "slack"
-session shift slow "constraints slack"
-session shift fast "slack"
-
+echo "(all sessions: $((SECONDS - start)) s with $share thread(s) each)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

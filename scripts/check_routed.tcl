@@ -274,10 +274,40 @@ proc note_query {command code result operation} {
   set ::requerying 0
 }
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+
+# CLOCK GATES
+# The kit's clock gates time a rising GCLK only on their unconditional CLK to GCLK arc, beside a
+# fall-only arc under the condition (ENA) + (!ENA * SE). With SE held at 1 in shift that condition
+# is true, and this timer then disables the unconditional arc too, so no rising edge leaves a gate
+# and the registers behind it go untimed. Libraries with clock gates are read from a copy in which
+# that fall arc has no condition, which is how sign-off reads them.
+proc gate_library {lib directory} {
+  set handle [open $lib rb]
+  if {[file extension $lib] eq ".gz"} { zlib push gunzip $handle }
+  set text [read $handle]
+  close $handle
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  if {!$gates} { return [list $lib 0] }
+  set arcs [regsub -all {(timing_type : combinational_fall;)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text "\\1\n" text]
+  if {$arcs != $gates} {
+    error "[file tail $lib] has $gates clock gates but $arcs CLK to GCLK fall arcs under (ENA) + (!ENA * SE)"
+  }
+  file mkdir $directory
+  set copy [file join $directory [file tail [string map {.lib.gz .lib} $lib]]]
+  set handle [open $copy.[pid] wb]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return [list $copy $gates]
+}
+
 if {[catch {
   suppress_message STA 1212
+  set copies [file rootname $::env(CHECK_REPORT)]_liberty
   foreach lib $slow_libs {
-    read_liberty [string map [list _SS_ _${corner_code}_] $lib]
+    lassign [gate_library [string map [list _SS_ _${corner_code}_] $lib] $copies] file gates
+    read_liberty $file
+    if {$gates} { line [format "%-18s %s" "clock gates" "$gates cells read from $file"] }
   }
   unsuppress_message STA 1212
   if {"slack" in $steps} { read_spef $::env(ROUTED_SPEF) }

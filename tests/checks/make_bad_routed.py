@@ -166,6 +166,31 @@ def pending_listed(source, target):
     Path(target).write_text(text + "penticton:slack:setup/func/*  setup misses at a cut core period\n")
 
 
+# LIBRARIES
+def gate_arc_reworded(source, target):
+    """The platform with one clock gate's CLK to GCLK fall arc condition written another way."""
+    shutil.rmtree(target, ignore_errors=True)
+    source, target = Path(source), Path(target)
+    target.mkdir(parents=True)
+    for entry in source.iterdir():
+        if entry.name != "lib":
+            (target / entry.name).symlink_to(entry)
+    libraries = target / "lib" / "NLDM"
+    libraries.mkdir(parents=True)
+    for entry in (source / "lib").iterdir():
+        if entry.name != "NLDM":
+            (target / "lib" / entry.name).symlink_to(entry)
+    name = "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
+    for entry in (source / "lib" / "NLDM").iterdir():
+        if entry.name != name:
+            (libraries / entry.name).symlink_to(entry)
+    text, count = re.subn(r'(timing_type : combinational_fall;\n\s*when : )"\(ENA\) \+ \(!ENA \* SE\)";',
+                          r'\1"(SE * !ENA) + (ENA)";', (source / "lib" / "NLDM" / name).read_text(), count=1)
+    if count != 1:
+        fail(f"no clock gate fall arc under (ENA) + (!ENA * SE) in {name}")
+    (libraries / name).write_text(text)
+
+
 # CONSTRAINTS
 def edit_constraints(source, target, file_name, pattern, replacement, what):
     shutil.rmtree(target, ignore_errors=True)
@@ -209,6 +234,7 @@ KINDS = {
     "unmatched": pattern_unmatched,
     "unbounded": mask_unbounded,
     "latency": source_latency,
+    "gate-arc": gate_arc_reworded,
 }
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The good inputs must pass or fail as their own figures say, and every bad input must fail on
-# the line of the item that broke. One layout session runs at a time.
+# the line of the item that broke. Bad inputs run one session at a time.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -115,7 +115,7 @@ done
 ROUTED_WORK="$work/good" bash scripts/check_routed.sh > "$work/good.log" 2>&1
 status=$?
 expected=0
-for report in "$work"/good/routed_{func_slow,func_fast,shift_slow,shift_fast}.txt; do
+for report in "$work"/good/routed_{layout,func_slow,func_fast,shift_slow,shift_fast}.txt; do
     agrees "$(basename "$report" .txt)" "$report" ""
     grep -Eq '^[0-9]+ passed, 0 failed$' "$report" 2>/dev/null || expected=1
 done
@@ -157,6 +157,14 @@ fi
 if make_bad unbounded constraints "$work/unbounded"; then
     expect_failure endpoint_unbounded '^unconstrained +func: [1-9][0-9]* of .*FAIL$' \
         env CHECK_SDC="$work/unbounded/penticton_func.sdc" CHECK_STEPS=constraints CHECK_REPORT="$work/endpoint_unbounded.txt" openroad -no_init -exit scripts/check_routed.tcl
+fi
+
+# CLOCK GATES
+# A clock gate whose fall arc condition the library copy does not know stops the timing steps.
+if make_bad gate-arc "$PLATFORM_DIR" "$work/gate-arc"; then
+    expect_failure gate_arc '^timing +shift slow: .* 10 clock gates but 9 CLK to GCLK fall arcs .*FAIL$' \
+        env PLATFORM_DIR="$work/gate-arc" CHECK_MODE=shift CHECK_STEPS=constraints CHECK_REPORT="$work/gate_arc.txt" \
+        openroad -no_init -exit scripts/check_routed.tcl
 fi
 
 # SLACK
