@@ -119,6 +119,24 @@ exists, so hold is not judged before it. Area is cells, taps and macros over the
      - 0
      - 85,463 synthesized
      - 67%
+   * - O (scan chains stitched again by leaf, ECO hold margin 12 ps; second build)
+     - detailed route, GDS
+     - +38.0 (sign-off +46.5)
+     - 0
+     - +5.3 (sign-off +4.7)
+     - none on real tracks
+     - 0
+     - 85,463 synthesized, 5,679 hold cells
+     - 66%
+   * - P (commit a6192af, ``make gds views`` from synthesis)
+     - detailed route, GDS
+     - +38.0 (sign-off +46.5)
+     - 0
+     - +7.1 (sign-off +5.3)
+     - none on real tracks
+     - 0
+     - 85,463 synthesized, 4,284 hold cells
+     - 66%
 
 Records of the runs that decided something:
 
@@ -128,3 +146,4 @@ Records of the runs that decided something:
 * `First routed layout <first_route.rst>`_
 * `Shift hold, trunk layers and clock skew <clock_and_modes.rst>`_
 * `Whole sign-off runs on runs H, K, L and M <signoff_runs.rst>`_
+* `Hold cells and hold margin <hold_cells.rst>`_
