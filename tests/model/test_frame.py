@@ -267,14 +267,15 @@ class CaseFiles(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             subprocess.run([sys.executable, os.path.join(REPOSITORY, "model", "gen_cases.py"), "--out", folder],
                            check=True, stdout=subprocess.DEVNULL)
-            for case in sorted(os.listdir(CASES)):
-                if not os.path.isdir(os.path.join(CASES, case)):
-                    continue
-                for name in sorted(os.listdir(os.path.join(CASES, case))):
+            generated = sorted(os.listdir(folder))
+            self.assertTrue(generated, "the generator wrote no case")
+            for case in generated:
+                names = sorted(os.listdir(os.path.join(folder, case)))
+                self.assertEqual(sorted(os.listdir(os.path.join(CASES, case))), names, case)
+                for name in names:
                     with open(os.path.join(CASES, case, name)) as committed, \
                             open(os.path.join(folder, case, name)) as fresh:
                         self.assertEqual(committed.read(), fresh.read(), f"{case}/{name}")
-
 
 if __name__ == "__main__":
     unittest.main()
