@@ -52,7 +52,7 @@ if python3 scripts/check_scan.py --def "$placed_def" --work "$work/scan_good" > 
             python3 scripts/check_scan.py --netlist "$work/scan_input.v" --work "$work/scan_input"
     fi
     if make_bad scan-unbalanced "$netlist" "$work/scan_unbalanced.v"; then
-        expect_failure chains_unbalanced '^chain balance: .*spread .*FAIL' \
+        expect_failure chains_unbalanced '^chain balance: .* FAIL \(spread [0-9.]+ % over 10 %\)' \
             python3 scripts/check_scan.py --netlist "$work/scan_unbalanced.v" --work "$work/scan_unbalanced"
     fi
     if make_bad scan-enable "$netlist" "$work/scan_enable.v"; then
