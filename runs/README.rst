@@ -147,3 +147,4 @@ Records of the runs that decided something:
 * `Shift hold, trunk layers and clock skew <clock_and_modes.rst>`_
 * `Whole sign-off runs on runs H, K, L and M <signoff_runs.rst>`_
 * `Hold cells and hold margin <hold_cells.rst>`_
+* `CI times <ci_times.rst>`_

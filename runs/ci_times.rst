@@ -1,0 +1,99 @@
+========
+CI times
+========
+
+``make ci`` runs in two lanes side by side. The function lane (4 threads) runs the model tests, the
+testbench with coverage and mutants, and the four-state reset simulation. The layout lane builds the
+design from synthesis to GDS and timing views on 8 threads, then runs the checks of the finished layout
+four at a time on 2 threads each, with every built file held as it is so that no check rebuilds it.
+
+We timed it from a clean clone at commit 3c21ea8 with ``.ci/run`` and an empty HOME, on the 15-core
+machine with nothing else running. It took 13 min 14 s wall clock (75 min of CPU time) and passed every
+step. The aim is 30 minutes.
+
+Step times
+==========
+
+.. list-table:: Layout lane, one step at a time on 8 threads
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Contents
+   * - place
+     - 37
+     - synthesis, floorplan, power grid, scan insertion, global placement, stitching, placement
+   * - picture
+     - 3
+     - placed picture
+   * - early
+     - 162
+     - ``signoff run --early`` on the placed DEF
+   * - check-floorplan
+     - 16
+     - utilization, keep-outs, pin edges, macro orientation, chains, Vt mix, routing layers
+   * - check-selftest
+     - 44
+     - the floorplan, scan and reset checks on their bad inputs
+   * - gds
+     - 246
+     - clock tree, global and detailed routing, hold ECO, fill, GDS
+   * - views
+     - 69
+     - extraction and timing views
+   * - lane total
+     - 577
+     -
+
+.. list-table:: Checks of the finished layout, four at a time on 2 threads each
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - check-routed (both modes, five timer sessions)
+     - 157
+   * - equiv (routed netlist against the RTL)
+     - 35
+   * - equiv-selftest
+     - 169
+   * - check-clock (insertion and skew at SS, TT and FF)
+     - 148
+   * - check-scan (16 chains flushed on the routed netlist)
+     - 14
+   * - check-scan-reset and its bad input
+     - 1 and 1
+   * - check-rules (rule report)
+     - 31
+   * - check-rules-selftest
+     - 135
+   * - lane total
+     - 217
+
+.. list-table:: Function lane, one step at a time on 4 threads
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - test-model
+     - 10
+   * - function (``signoff run --only lock,design,bench,coverage,mutants``)
+     - 294
+   * - check-reset
+     - 0 (under a second)
+   * - lane total
+     - 304
+
+The layout lane sets the wall clock at about 13 minutes (577 s to the views and 217 s of checks). The
+function lane ends at 304 s, inside the build. The machine then runs 8 of its 15 cores for the rest of
+the layout lane, which leaves room if the flow grows.
+
+The first clean run at commit c92ad66 took 12 min 41 s and failed two steps, which is why there is a
+second one. The model test compared every folder in tests/cases/ with the generator's output, and so
+failed on the hand-written simulator case and the mutant patches. It now compares only the folders that
+the generator writes. The floorplan self-test's pattern for the chain-balance line no longer matched the
+line that the scan check prints since the synchronizer count was added before the verdict, so the bad
+input was reported as not caught although the check had failed on it. The pattern now matches the verdict
+and the spread.
+
+The earlier figures of 55 and 70 minutes were for the lanes run one after the other, without step times,
+so they are not broken down here.
