@@ -54,19 +54,53 @@ proc chain_tail {port} {
   return $term
 }
 
+# The flops clocked through the test clock mux, which run on pclk in func. Found by walking the
+# mux output through buffers, inverters and clock gates.
+proc apb_side_flops {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_test_clock_mux.u_clock_select]
+  if {$mux eq "NULL"} { error "no test clock mux in the design" }
+  set flops [dict create]
+  set nets [list [[$mux findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        dict set flops [$inst getName] 1
+      } elseif {[regexp {^(BUF|HB|INV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  if {![dict size $flops]} { error "no flop behind the test clock mux" }
+  return $flops
+}
+
 # Cuts an ordered list of flops into equal chains and stitches them: scan_in drives the first SI,
-# each QN the next SI, and the last QN drives scan_out. A synchronizer's first stage at the end of
-# a chain is moved one place back.
+# each QN the next SI, and the last QN drives scan_out.
 proc stitch_chains {flops} {
   set block [ord::get_db_block]
   set count [llength $flops]
+  set apb_side [apb_side_flops]
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set first [expr {$chain * $count / $::scan_chains}]
     set last [expr {($chain + 1) * $count / $::scan_chains - 1}]
     set members [lrange $flops $first $last]
-    while {[first_stage [lindex $members end]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # The chain ends on its last flop that may end it, moved to the end. A synchronizer's first
+    # stage may be metastable in capture, and scan_out is timed against clk in func, so an APB
+    # side flop there would make a crossing to the port.
+    set index [llength $members]
+    while {[incr index -1] >= 0} {
+      set inst [lindex $members $index]
+      if {![first_stage $inst] && ![dict exists $apb_side [$inst getName]]} break
     }
+    if {$index < 0} { error "chain $chain has no flop that may end it" }
+    set members [concat [lreplace $members $index $index] [list $inst]]
 
     set input [chain_head [$block findBTerm "scan_in\[$chain\]"]]
     foreach inst $members {
