@@ -114,6 +114,22 @@ if {[llength $violators]} {
   route_and_extract
 }
 
+# TRUNK REPAIR
+for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
+  set strays [stray_trunk_nets]
+  puts "trunk nets off their layers or rule away from pins: [llength $strays] [lmap net $strays { $net getName }]"
+  if {![llength $strays]} break
+  global_route -start_incremental
+  foreach net $strays {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  route_and_extract
+}
+if {$round > $trunk_repair_rounds} {
+  puts "trunk nets still off their layers or rule: [lmap net [stray_trunk_nets] { $net getName }]"
+}
+
 # ANTENNAS
 # The technology LEF holds no antenna rules, so this is expected to count nothing.
 set antennas [check_antennas -report_file $reports/route_antennas.txt]

@@ -48,3 +48,78 @@ set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 # Routing that has not closed by then stops with its markers left, for a look at their places.
 set detail_time_limit 5400
 set extraction_rules $platform/rcx_patterns.rules
+
+# TRUNK REPAIR
+# The detailed router can step a trunk between two M6 tracks through M5 and M4, or run a
+# default-width piece past a pin's way in, where its double-spaced tracks are taken. Such nets
+# lose their wiring and are routed again, in a layout that has settled around them.
+set trunk_pin_reach 1.0
+set trunk_repair_rounds 2
+
+proc stray_trunk_nets {} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::trunk_pin_reach * [$block getDbUnitsPerMicron])}]
+  lassign [split $::trunk_layers -] bottom top
+  set tech [[ord::get_db] getTech]
+  set low [[$tech findLayer $bottom] getRoutingLevel]
+  set high [[$tech findLayer $top] getRoutingLevel]
+  foreach name {PATH JUNCTION SHORT VWIRE RULE POINT POINT_EXT VIA TECH_VIA END_DECODE} {
+    set code([set ::odb::dbWireDecoder_$name]) $name
+  }
+  set decoder [odb::dbWireDecoder]
+  set strays {}
+  foreach net [trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend strays $net
+      continue
+    }
+    set windows {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    $decoder begin $wire
+    set layer NULL
+    set ruled 0
+    set point {}
+    set stray 0
+    while {!$stray} {
+      set opcode [$decoder next]
+      set kind [expr {[info exists code($opcode)] ? $code($opcode) : "OTHER"}]
+      switch $kind {
+        END_DECODE { break }
+        PATH - JUNCTION - SHORT - VWIRE {
+          set layer [$decoder getLayer]
+          set ruled 0
+          set point {}
+        }
+        RULE { set ruled 1 }
+        VIA - TECH_VIA { set layer [$decoder getLayer] }
+        POINT - POINT_EXT {
+          if {$kind eq "POINT"} {
+            set here [lrange [$decoder getPoint] 0 1]
+          } else {
+            set here [lrange [$decoder getPoint_ext] 0 1]
+          }
+          set level [$layer getRoutingLevel]
+          if {[llength $point] && $here ne $point && ($level < $low || $level > $high || !$ruled)} {
+            foreach end [list $point $here] {
+              lassign $end x y
+              set inside 0
+              foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+              }
+              if {!$inside} { set stray 1 }
+            }
+          }
+          set point $here
+        }
+      }
+    }
+    if {$stray} { lappend strays $net }
+  }
+  return $strays
+}
