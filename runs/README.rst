@@ -4,7 +4,8 @@ Runs
 
 Each run below is the committed flow at the commit named, unless the row says otherwise. Slack is setup at SS
 (0.63 V, 100 C) with scan flops, clock gates, 5% OCV and 30 ps uncertainty. Clocks are ideal until the clock tree
-exists, so hold is not judged before it. Area is cells, taps and macros over the core.
+exists, so hold is not judged before it. Area is cells, taps and macros over the core. The synthesized count
+includes the 16 macros.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +138,24 @@ exists, so hold is not judged before it. Area is cells, taps and macros over the
      - 0
      - 85,463 synthesized, 4,284 hold cells
      - 66%
+   * - Q (commit 3c21ea8, ``make signoff`` from a clean checkout)
+     - detailed route, GDS, whole sign-off (FAIL, one crossing)
+     - +38.0 (sign-off +46.5)
+     - 0
+     - +7.1 (sign-off +5.3)
+     - none on real tracks
+     - 0
+     - 85,463 synthesized, 4,284 hold cells
+     - 66%
+   * - R (commit d4ef461, ``make signoff`` from a clean checkout)
+     - detailed route, GDS, whole sign-off (PASS; rule report FAIL)
+     - +46.7 (sign-off +54.3)
+     - 0
+     - +8.1 (sign-off +6.9)
+     - none on real tracks
+     - 0
+     - 85,463 synthesized, 4,669 hold cells
+     - 66%
 
 Records of the runs that decided something:
 
@@ -145,6 +164,6 @@ Records of the runs that decided something:
 * `Lane control copies and the weight-load count <placement_g.rst>`_
 * `First routed layout <first_route.rst>`_
 * `Shift hold, trunk layers and clock skew <clock_and_modes.rst>`_
-* `Whole sign-off runs on runs H, K, L and M <signoff_runs.rst>`_
+* `Whole sign-off runs on runs H, K, L, M, Q and R <signoff_runs.rst>`_
 * `Hold cells and hold margin <hold_cells.rst>`_
 * `CI times <ci_times.rst>`_

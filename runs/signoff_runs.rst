@@ -1,5 +1,5 @@
-Whole sign-off runs on runs H, K, L and M
-=========================================
+Whole sign-off runs on runs H, K, L, M, Q and R
+==============================================
 
 Each run below is ``signoff run signoff/penticton.toml`` at 8 or 10 cores on the files of one layout, copied to
 the paths that the configuration names. Runs on H and K were stopped once a later layout replaced theirs.
@@ -135,3 +135,59 @@ N, with a copy of the configuration that names run N's files:
 
 Setup at SS is +36.9 ps and hold at FF +1.4 ps. The other checks were not run on run N. Its rule report counts
 zero, and its clock report gives 41.0, 36.1 and 40.3 ps of skew at SS, TT and FF.
+
+Run Q
+-----
+
+Run Q is ``make signoff`` from a clean clone at commit 3c21ea8, built from synthesis to GDS and views by make
+(the flow of run P, with the scan chains stitched by clock leaf and the 12 ps macro hold margin). The own scripts
+passed on it, and the whole run, made with ``--record``, took 30 minutes. It was the first whole run with the
+bench driving the reset and scan pins from module scope, and the gate-level scan run passed on both netlists
+(gatesim 18 of 18). One check failed:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_regs.prdata_q[10] (pclk) to
+           scan_out[15] (clk)
+   SIGNOFF FAIL penticton (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Stitching by leaf put the APB side's leaf last in the serpentine, so chain 15 ended on an APB read-data register.
+In func that register runs on ``pclk``, while ``scan_out`` carries the shift budget against ``clk`` in both modes,
+so the port became a crossing. The stitch already moved a synchronizer's first stage off the end of a chain, by one
+place, which loops when two such flops are last. It now ends each chain on its last flop that is neither a first
+stage nor behind the test clock mux, found by walking the mux output through the ``pclk`` tree, and moves that flop
+to the end. The rest of run Q passed: setup +46.5 ps at SS, hold +5.3 ps at FF, static IR drop 0.71% on VDD.
+
+Run R
+-----
+
+Run R is ``make signoff`` from a clean clone at commit d4ef461, which ends every chain on a core-clock flop. The
+whole run passed:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS penticton: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS was +54.3 ps and hold at FF +6.9 ps. The target still failed, because the rule report failed on the
+new layout:
+
+.. code-block:: text
+
+   trunk layers       0.168 um of trunk wire off M6/M7 away from pins, in 3 pieces; longest clknet_leaf_2_clk
+                      M4 (112.380 88.332)-(112.476 88.332) 0.096 um ... FAIL
+   trunk spacing      ... 0.049 um of default-rule wire on M6/M7 away from pins in 1 pieces (longest
+                      clknet_0_u_datapath_u_weight_store__0040_ M7 (265.040 51.088)-(265.040 52.112) 0.049 um) FAIL
+
+The new chain order moved enough scan wiring for the router to join two M6 pieces of ``clknet_leaf_2_clk`` one
+track apart through an M5, M4 and M5 step, about 3 um from the nearest clock gate, and to run a default-width M7
+piece 49 nm past the 1 um pin-access window of a clock gate on the weight store. Neither is in the global-route
+guides, which keep trunks on M6 and M7. The routing stage now looks for such trunk nets after the hold and slew
+ECOs, removes their wiring and routes them again, for up to two rounds. On the same layout it found these two
+nets, and the second round found none. The rule report then counted zero, and the flow's slack stayed at +46.7 ps
+setup and +8.1 ps hold.
+
