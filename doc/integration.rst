@@ -6,12 +6,16 @@ Penticton-NSE is the neural speech enhancer of the headset SoC, a flat ASAP7 lev
 takes a frame of 128 INT8 band features and returns a complex INT8 mask through three AXI4-Stream ports on the
 1.05 GHz core clock ``clk``, and it has an APB register port on its own 100 MHz clock ``pclk`` and 16 scan chains.
 
-Figures come from run N (commit 5693b17) unless a table names the whole sign-off run M (commit f4a1c09).
+Figures come from run S (commit 9d7e284), built from a clean checkout with ``make signoff``. Layout figures come
+from its own checks, its DEF, its timing views and the hand-off folder that ``make handoff`` wrote from the same
+database, and the sign-off figures from the whole sign-off run that ``make signoff`` made on run S. That run ended
+in SIGNOFF PASS with 28 checks passed and the rest not applicable. One figure under Reserved tracks, for the merged
+abstract, is still run N's.
 
 Outline
 =======
 
-.. csv-table:: Outline, run N
+.. csv-table:: Outline, run S
    :header: Item, Value
 
    die, "349.218 x 250.56 um (87,500 um2), origin at the lower left corner"
@@ -31,7 +35,7 @@ and scan pins sit on M5 on the north and south edges, within the corridor. Each 
 0.084 um into the block, and neighbouring pins are at least 0.096 um apart. The span runs along x on the north and
 south edges and along y on the west and east edges.
 
-.. csv-table:: Pins by edge, run N
+.. csv-table:: Pins by edge, run S
    :header: Interface, Ports, Edge, Layer, Span (um)
 
    clocks and resets, "``clk``, ``pclk``, ``rst_n``, ``presetn``", north, M5, 162.540 to 170.508
@@ -52,21 +56,22 @@ One routing track in every four on M6 and on M7 is kept free across the whole bl
 top may route its own signals over the block on these tracks. The block's signal and clock wires never use them.
 Only the supply via stacks cross them.
 
-.. csv-table:: Reserved tracks, run N
+.. csv-table:: Reserved tracks, run S
    :header: Layer, Direction, Reserved tracks (um), Pitch (um), Count, Block's tracks (um)
 
    M6, east to west, "y = 0.208 + 0.256 k, up to 250.320", 0.256, 978, "y = 0.016, 0.080 and 0.144 + 0.256 k"
    M7, north to south, "x = 0.208 + 0.256 k, up to 349.136", 0.256, "1,364", "x = 0.016, 0.080 and 0.144 + 0.256 k"
 
-The rule report of run N counts no signal or clock shape on any of these 978 M6 and 1,364 M7 tracks. The supply
-stacks from M5 to M8 stand at 2,944 places where the M8 straps cross the M5 straps. Their M6 and M7 pads, about
-0.05 by 0.4 um, cross 78 of the reserved M6 tracks and 32 of the M7 tracks, and a chip-level wire on one of those
-tracks must step around them. M8 and M9 carry the block's supply straps over the whole block.
+The rule report of run S counts no signal or clock shape on any of these 978 M6 and 1,364 M7 tracks. In the DEF of
+run S the supply stacks from M5 to M8 stand at 2,944 places where the M8 straps cross the M5 straps. Their M6 and M7
+pads, about 0.05 by 0.4 um, cross 78 of the reserved M6 tracks and 32 of the M7 tracks, and a chip-level wire on one
+of those tracks must step around them. M8 and M9 carry the block's supply straps over the whole block.
 
-The abstract in the hand-off folder keeps every obstruction at its drawn size. Merging or growing them, as the
-abstract writer does by default, covered 68% of the length of the average reserved M6 track. Drawn as they are,
-99.9% of the reserved M6 and 99.8% of the reserved M7 length stays clear (889 of 978 M6 tracks and 1,300 of 1,364
-M7 tracks from end to end), and the rest is the supply via pads above.
+The abstract in the hand-off folder keeps every obstruction at its drawn size. Merging or growing the obstructions,
+as the abstract writer does by default, covered 68% of the length of the average reserved M6 track in run N's
+abstract, and run S writes only the drawn one. In the abstract of run S, 99.9% of the reserved M6 and 99.8% of the
+reserved M7 length stays clear (889 of 978 M6 tracks and 1,300 of 1,364 M7 tracks from end to end), and the rest
+is the supply via pads above.
 
 Supplies and IR drop
 ====================
@@ -74,7 +79,7 @@ Supplies and IR drop
 The supply pins are the block's M9 straps, 32 for each net, running north to south over the core. VDD and VSS
 alternate every 5.4 um, and the M8 straps below them feed the via stacks down to the M5 straps.
 
-.. csv-table:: Supply pins on M9, run N
+.. csv-table:: Supply pins on M9, run S
    :header: Net, Straps, Width (um), Strap centres (um), Pitch (um), Extent in y (um)
 
    VDD, 32, 1.6, x = 10.26 to 345.06, 10.8, 2.151 to 248.660
@@ -82,13 +87,13 @@ alternate every 5.4 um, and the M8 straps below them feed the via stacks down to
 
 The specification, section Power grid and IR drop, allows a static drop of 3% per rail within this level, with
 ideal supplies at the M9 pins. The analysis runs at 0.70 V with the logic at the workload's activity and the
-macros at the power analysis's 6.6 mW for each weight macro and 3.2 mW for each ring macro.
+macros at the power analysis's 6.5 to 6.7 mW for each weight macro and 3.2 mW for each ring macro.
 
-.. csv-table:: Static IR drop, sign-off run M
+.. csv-table:: Static IR drop, sign-off run S
    :header: Rail, Limit, Worst drop, At
 
-   VDD, 3%, 0.76% (5.29 mV), "a clock buffer at (162.05, 34.29)"
-   VSS, 3%, 0.63% (4.40 mV), "the same buffer, at (162.05, 34.02)"
+   VDD, 3%, 0.70% (4.92 mV), "a clock buffer at (265.36, 169.83)"
+   VSS, 3%, 0.65% (4.54 mV), "the same buffer, at (265.36, 170.10)"
 
 The drop of the SoC grid down to the M9 pins adds to the drop of this level. The share that the top may take is
 therefore set by the chip's own IR budget, less what this level uses, and this document does not fix it.
@@ -102,17 +107,17 @@ reaches the 84 registers of the APB side. The targets for ``clk`` are at most 38
 60 ps of skew over every register and macro clock pin, at every corner. ``pclk`` has no target. Each pin counts
 midway between its early and late arrival, derates included.
 
-.. csv-table:: Clock tree in ps, clock report of run N
+.. csv-table:: Clock tree in ps, clock report of run S
    :header: Corner, clk insertion, clk mean, clk skew, pclk insertion, pclk mean, pclk skew
 
-   SS, 311.9 to 352.9, 335.3, 41.0, 129.7 to 142.9, 135.9, 13.2
-   TT, 237.6 to 273.7, 255.4, 36.1, 93.7 to 103.0, 98.0, 9.3
-   FF, 193.8 to 234.1, 209.7, 40.3, 72.9 to 79.6, 76.0, 6.8
+   SS, 288.8 to 329.5, 311.1, 40.7, 125.0 to 140.2, 133.3, 15.2
+   TT, 224.0 to 254.9, 236.5, 30.9, 90.4 to 101.1, 96.2, 10.7
+   FF, 180.7 to 215.0, 194.3, 34.3, 70.5 to 78.4, 74.7, 7.8
 
-The latest late arrival at SS, with the 5% derate, is 379.5 ps. The ``clk`` pin loads the top with 5.69, 5.87 and
-6.15 fF at SS, TT and FF, and ``pclk`` with 2.76, 2.94 and 3.21 fF, as the timing views give them. To balance a
-neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie one mean insertion
-delay behind it.
+The latest late arrival at SS, with the 5% derate, is 355.2 ps. The ``clk`` pin loads the top with 2.95, 3.13 and
+3.41 fF at SS, TT and FF, and ``pclk`` with 2.70, 2.88 and 3.16 fF, as the functional timing views of run S give
+them. To balance a neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie
+one mean insertion delay behind it.
 
 Port budgets
 ============
@@ -138,14 +143,14 @@ the edge reaches the registers, and no earlier than that edge. An output budget 
 pin to the next edge at the capturing register outside, with that edge taken at the same moment as inside.
 
 The top must therefore bring the edge to the neighbours' registers one mean insertion delay after the ``clk`` pin.
-If it balanced the pin itself against them, they would see the edge some 335 ps early at SS, which takes 335 ps of
+If it balanced the pin itself against them, they would see the edge some 311 ps early at SS, which takes 311 ps of
 the 380 ps of the mask outputs and lets input data change before the block's registers have taken them. Any
 smaller difference comes out of the budget on one side and out of hold on the other.
 
-Sign-off run M, which takes the mean over the registers alone, puts it at 340.0, 259.6 and 213.5 ps at SS, TT and
-FF, and each of the 1,720 registers at the ``clk`` ports within 17.9, 23.4 and 27.5 ps of it (limit 47.6 ps). A top
+Sign-off run S, which takes the mean over the registers alone, puts it at 313.1, 238.5 and 196.3 ps at SS, TT and
+FF, and each of the 1,722 registers at the ``clk`` ports within 19.8, 23.5 and 25.2 ps of it (limit 47.6 ps). A top
 that times the block from its timing views sees arcs from the ``clk`` pin with the insertion delay inside them
-(``clk`` to ``mask_tdata[15]`` is about 397 ps at SS).
+(``clk`` to ``mask_tdata[15]`` is 397 ps early and 415 ps late at SS, at the smallest slew and load).
 
 Resets
 ======
@@ -176,7 +181,9 @@ Scan
 ====
 
 Every flop but the four of the reset synchronizers sits on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of
-1,385 or 1,386 flops each in run N. The chains invert, because the scan flops have only an inverted output.
+1,385 or 1,386 flops each in run S. The scan flops have only an inverted output, so a chain of 1,385 flops inverts
+and a chain of 1,386 does not. In run S chains 3, 6, 9, 12 and 15 hold 1,386 flops. Each chain ends on a flop of
+the core clock, so ``scan_out`` is timed against ``clk`` in both modes.
 
 .. csv-table:: Modes
    :header: Mode, ``scan_mode``, ``scan_en``, Clocks
@@ -201,7 +208,7 @@ Clock domain crossings
 two domains crosses inside the block through a two-flop synchronizer. Control, status and errors use toggle
 handshakes whose data are held until acknowledged, and each reset pin is synchronized into both domains (the
 specification, section Clock domain crossings). The constraints bound paths between the clocks to one core period
-and drop their hold checks. Sign-off run M found 110 crossings, each under a listed scheme, and none unlisted. The
+and drop their hold checks. Sign-off run S found 110 crossings, each under a listed scheme, and none unlisted. The
 top needs no synchronizer, no phase relation between the clocks and no exception for the block.
 
 Timing views and hand-off
@@ -212,12 +219,12 @@ with the extracted parasitics. The constraints are read there without the drivin
 closure puts on its inputs, because the top times its own drivers. One extraction serves all three corners,
 because the kit has one set of extraction rules.
 
-.. csv-table:: Timing views and the block's worst slack, sign-off of run N
+.. csv-table:: Timing views and the block's worst slack, sign-off run S
    :header: Corner, Voltage, Temperature, Setup slack (ps), Hold slack (ps)
 
-   SS, 0.63 V, 100 C, +36.9, +16.1
-   TT, 0.70 V, 25 C, +173.0, +17.6
-   FF, 0.77 V, 0 C, +235.2, +1.4
+   SS, 0.63 V, 100 C, +54.3, +25.3
+   TT, 0.70 V, 25 C, +180.4, +19.4
+   FF, 0.77 V, 0 C, +236.5, +6.9
 
 ``make handoff`` gathers the layout and its views into one hand-off folder:
 
@@ -249,9 +256,9 @@ the cells. Every figure that depends on the macros' timing or power is therefore
 .. csv-table:: Estimates
    :header: Figure, Value, Source, How it rests on the SRAM view
 
-   hold at FF, +1.4 ps, "sign-off, run N", "worst endpoint is a weight macro's write-data pin, with its 50 ps hold"
-   minimum period at the macro clock pins, 0.795 ns of slack, "sign-off, run N", the same limit at every corner
-   setup at SS through the macros, at least +36.9 ps, "sign-off, run N", the macros' clock-to-output and setup times
-   insertion at the macro clock pins, within the clock table, "clock report, run N", the macros' clock pin load
-   power at TT with the workload's activity, "120.4 mW, 91.7 mW in the macros", "sign-off, run M", the macros' power
-   static IR drop, "0.76% VDD, 0.63% VSS", "sign-off, run M", the macros' share of the current
+   hold at FF, +6.9 ps, "sign-off, run S", "worst endpoint is a ring macro's write-data pin, with its 50 ps hold"
+   minimum period at the macro clock pins, 0.795 ns of slack, "sign-off, run S", the same limit at every corner
+   setup at SS through the macros, at least +54.3 ps, "sign-off, run S", the macros' clock-to-output and setup times
+   insertion at the macro clock pins, within the clock table, "clock report, run S", the macros' clock pin load
+   power at TT with the workload's activity, "119.6 mW, 91.7 mW in the macros", "sign-off, run S", the macros' power
+   static IR drop, "0.70% VDD, 0.65% VSS", "sign-off, run S", the macros' share of the current
