@@ -128,7 +128,32 @@ Remaining classes
   those registers' clock-to-output at FF plus the 8 ps uncertainty, so every ring write-data pin takes one or
   two delay cells. A later launch clock for those registers would spend insertion delay that the 380 ps limit
   does not leave.
-* Register from input port, 557 cells. The input budgets count from the mean clock arrival with no minimum
+* Register from input port, 557 cells in run P (911 in run S, below). The input budgets count from the mean clock arrival with no minimum
   delay, so the feature and weight-load registers, whose clocks arrive after the mean, need delay behind their
   ports. That follows from the budgets, which the top shares.
 * Register to register through logic, 414 cells, spread over 325 drivers.
+
+Run S
+=====
+
+Run S (commit 9d7e284, ``make signoff`` from a clean checkout) ends each chain on a core-clock flop and routes
+stray trunk pieces again. Its whole sign-off run passed with hold +6.9 ps at FF and setup +54.3 ps at SS. The
+drivers column of the split had counted every input port as one driver, because it kept only the net part of
+each driver's name. It now keeps the whole name, and the split of run S reads:
+
+.. code-block:: text
+
+   run S                                              cells drivers
+   macro write data                                    2453    1416
+   register from input port                             911     238
+   scan hop                                             675     488
+   register to register, through logic                  442     341
+   logic input                                          149     112
+   (9 smaller classes)                                   39
+   total                                              4669
+
+The input-port class grew from 557 cells in runs P and Q to 911 in runs R and S, spread over 238 ports, while
+the rest stayed within 30 cells of run P. Runs Q and R differ only in the order of the chains' last flops, so the
+change comes from the repair's own choices on a slightly different layout. We did not trace it further. The
+cause in the list above, budgets counted from the mean clock arrival, holds for every one of these ports.
+

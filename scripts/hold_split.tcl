@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
   set classes [lsort [dict keys $classes]]
   set class [expr {[llength $classes] == 0 ? "no sink" : [join $classes " + "]}]
   dict incr counts $class
-  dict lappend roots $class [lindex $root 1]
+  dict lappend roots $class $root
 }
 
 if {$total == 0} { error "no hold cells found in $routed_def" }
