@@ -156,6 +156,15 @@ includes the 16 macros.
      - 0
      - 85,463 synthesized, 4,669 hold cells
      - 66%
+   * - S (commit 9d7e284, ``make signoff`` from a clean checkout; release 1.0)
+     - detailed route, GDS, whole sign-off (PASS), own scripts (PASS)
+     - +46.7 (sign-off +54.3)
+     - 0
+     - +8.1 (sign-off +6.9)
+     - none on real tracks
+     - 0
+     - 85,463 synthesized, 4,669 hold cells
+     - 66%
 
 Records of the runs that decided something:
 
@@ -167,3 +176,4 @@ Records of the runs that decided something:
 * `Whole sign-off runs on runs H, K, L, M, Q and R <signoff_runs.rst>`_
 * `Hold cells and hold margin <hold_cells.rst>`_
 * `CI times <ci_times.rst>`_
+* `Release 1.0: make signoff, hand-off and the release run <release.rst>`_
