@@ -97,3 +97,7 @@ and the spread.
 
 The earlier figures of 55 and 70 minutes were for the lanes run one after the other, without step times,
 so they are not broken down here.
+
+A last clean run at commit e9a1f24, the release commit's documents included, passed every step in 17 min 1 s.
+It shared the machine with a 12-core DRC run for most of that time, so its step times are not used above.
+
