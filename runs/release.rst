@@ -121,7 +121,8 @@ What was not run
   draws, ``signoff run --only drc --seed 2`` and ``--seed 3`` on the same build, each judged a new draw of 182 windows
   and passed (3 of 3 items each, 81,848 and 80,764 markers in the rules that stock blocks break). The draws may
   overlap, so not every window has been checked.
-* ``make check-routed-selftest``, which puts the clock report on its bad inputs (about an hour), was not run on
-  run S. CI runs every other check's bad input, and passed at commit e9a1f24 (record CI times).
+* ``make check-routed-selftest``, which puts the routed check and the clock report on their bad inputs, ran on
+  run S after the release run and passed 25 of 25 in 22 minutes. CI runs every other check's bad input, and passed
+  at commit e9a1f24 (record CI times).
 * The four mutant survivors listed in the notes in tests/cases/mutants are neither killed nor proved equal. The
   mutants check passed (96.7% of all mutants and 85% of the control mutants killed).
