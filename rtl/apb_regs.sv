@@ -28,8 +28,6 @@ module apb_regs (
   input  logic [3:0]  error_word
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E534501;
-
   // word offsets
   localparam logic [9:0] REG_ID = 10'd0;
   localparam logic [9:0] REG_CTRL = 10'd1;
@@ -66,6 +64,7 @@ module apb_regs (
   logic        prdata_load;
   logic        prdata_clk;
   logic        wload_addr_clk;
+  logic [7:0]  revision;
 
   // DECODE
   assign word = apb_paddr[11:2];
@@ -85,10 +84,17 @@ module apb_regs (
   assign write_flag = apb_pwdata[0];
   assign write_addr = apb_pwdata[10:0];
 
+  // REVISION FIELD
+  revision_ties #(
+    .REVISION(penticton_pkg::METAL_REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // READ DATA
   always_comb begin
     case (word)
-      REG_ID:         read_data = ID_VALUE;
+      REG_ID:         read_data = {penticton_pkg::DEVICE_ID, revision};
       REG_CTRL:       read_data = {31'd0, ctrl_enable};
       REG_ERRORS:     read_data = {28'd0, errors};
       REG_WLOAD_ADDR: read_data = {21'd0, wload_addr};

@@ -13,6 +13,10 @@ package penticton_pkg;
   localparam int GATE_LATENCY = 4;              // gate_valid to gate_out_valid
   localparam int REQUANT_LATENCY = 5;           // row select to requantizer result
 
+  // IDENTITY
+  localparam logic [23:0] DEVICE_ID = 24'h4E5345;
+  localparam logic [7:0] METAL_REVISION = 8'h11;  // set in metal by the revision tie pairs
+
   // IMAGE LAYOUT
   localparam logic [10:0] PARAM_BASE = 11'd1408;
   localparam logic [10:0] CONST_ROW = 11'd1476;
