@@ -47,6 +47,20 @@ set_design_rules -same_polarity
 # the logic is optimised over their borders as in a flat build.
 set_keep_hierarchy -all -across
 
+# The revision tie pairs keep their names and both cells, the unread one too, so that a
+# metal-only change can move each bit's read path from one tie of its pair to the other.
+set revision_ties {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ TIE*" *] {
+  if {[string match u_apb_regs/u_revision/* [get_full_name $cell]]} {
+    lappend revision_ties $cell
+  }
+}
+if {[llength $revision_ties] != 16} {
+  error "expected 16 revision tie cells, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
