@@ -2,6 +2,7 @@
   "top": "penticton",
   "files": [
     "rtl/penticton_pkg.sv",
+    "rtl/revision_ties.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
@@ -61,6 +62,8 @@
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/AO22x2_ASAP7_75t_L.sv",
       "tb/models/INVx1_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/apb_master.sv",
       "tb/axis_source.sv",
       "tb/mask_sink.sv",

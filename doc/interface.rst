@@ -264,8 +264,9 @@ with no effect. The access timing and the order of events follow below.
    * - 0x000
      - ID
      - RO
-     - 0x4E534501
-     - [31:0] identification
+     - 0x4E534511
+     - [31:8] DEVICE, 0x4E5345 in every release.
+       [7:0] REVISION, the release, set in metal (see Identification).
    * - 0x004
      - CTRL
      - RW
@@ -318,6 +319,35 @@ with no effect. The access timing and the order of events follow below.
      - RO
      - 0
      - [15:0] cycles of the last frame from its start to its mask commit, saturating at 65,535
+
+Identification
+--------------
+
+ID is a constant. DEVICE is built in the base layers. Each bit of REVISION comes from a pair of tie cells placed side
+by side in the base layers, one tied high and one tied low, and only one of the pair is wired to the read path. A
+metal-only change moves that wire to the other tie, so REVISION can change without a new base. The upper nibble of
+REVISION is the base release and the lower nibble the metal revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Release
+     - Base layers
+     - Metal
+     - ID reads
+   * - 1.0
+     - the whole value
+     - no field
+     - 0x4E534501
+   * - 1.1
+     - DEVICE, and a high and a low tie for each REVISION bit
+     - REVISION 0x11
+     - 0x4E534511
+   * - metal-only change on the 1.1 base
+     - unchanged
+     - REVISION only (0x12, for example)
+     - 0x4E534512
 
 Access timing
 -------------

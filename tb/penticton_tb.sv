@@ -12,7 +12,11 @@ module penticton_tb;
   localparam logic [11:0] WLOAD_ADDR_ADDR   = 12'h018;
   localparam logic [11:0] WLOAD_WORDS_ADDR  = 12'h01C;
   localparam logic [11:0] FRAME_CYCLES_ADDR = 12'h020;
-  localparam logic [31:0] ID_VALUE          = 32'h4E534501;
+
+  // ID FIELDS
+  localparam logic [23:0] ID_DEVICE         = 24'h4E5345;
+  localparam logic [7:0]  ID_REVISION       = 8'h11;       // set in metal, changed by every metal-only release
+  localparam logic [31:0] ID_VALUE          = {ID_DEVICE, ID_REVISION};
 
   localparam int ST_ENABLED        = 0;
   localparam int ST_FRAME_BUSY     = 1;
@@ -1172,7 +1176,8 @@ module penticton_tb;
       wait_cycles(400);
       apb_reset_pulse();
       reg_read(ID_ADDR, data);
-      check(data === ID_VALUE, $sformatf("ID read in the first cycle after presetn returns %h", data));
+      check(data === ID_VALUE, $sformatf("ID read in the first cycle after presetn returns DEVICE %h REVISION %h",
+                                         data[31:8], data[7:0]));
       expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after presetn");
       expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR after presetn");
       expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after presetn");
