@@ -106,7 +106,9 @@ report_tns -min >> $reports/cts_before_repair.txt
 # REPAIR
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
+report_port_hold "before the hold repair" $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+report_port_hold "after the hold repair" $hold_margin
 
 # Hold cells are weak, and those on the shared write-data nets of the macros can break the
 # slew limit; repair that and take back any hold lost.

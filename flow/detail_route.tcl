@@ -86,6 +86,7 @@ route_and_extract
 # wires are extracted. Delay cells go in and only the nets that they touch are routed again,
 # for a second round where the routing of the first leaves an endpoint inside the margin.
 tighten_macro_hold
+report_port_hold "before the hold ECO" $eco_hold_margin
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -97,6 +98,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   puts "hold ECO round $round: worst hold slack [format %.2f [expr {$hold_slack * 1e12}]] ps"
   if {$hold_slack * 1e12 >= $eco_hold_margin} break
 }
+report_port_hold "after the hold ECO" $eco_hold_margin
 
 # SLEW ECO
 set violators [slew_violators]

@@ -59,7 +59,9 @@ report_tns -min >> $reports/groute_before_repair.txt
 global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $route_setup_margin
+report_port_hold "before the hold repair" $route_hold_margin
 repair_timing -hold -hold_margin $route_hold_margin
+report_port_hold "after the hold repair" $route_hold_margin
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
