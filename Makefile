@@ -35,12 +35,13 @@ place: $(PLACED) $(BUILD)/placed.def
 INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 SETTINGS_synth := $(SYNTH_VT) $(SYNTH_EFFORT)
 COMMON := flow/settings/common.tcl
-INPUTS_floorplan := $(NETLIST) $(CONSTRAINTS) $(COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl
+INPUTS_floorplan := $(NETLIST) $(CONSTRAINTS) $(COMMON) flow/settings/floorplan.tcl flow/settings/spares.tcl \
+  flow/floorplan.tcl
 INPUTS_pdn := $(FLOORPLAN) $(COMMON) flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/pdn.tcl
 INPUTS_scan := $(GRID) $(COMMON) flow/settings/scan.tcl flow/scan_insert.tcl
 INPUTS_global := $(SCAN) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/global_place.tcl
-INPUTS_stitch := $(GLOBAL) $(COMMON) flow/settings/scan.tcl flow/scan_stitch.tcl
-INPUTS_place := $(STITCH) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/place.tcl
+INPUTS_stitch := $(GLOBAL) $(COMMON) flow/settings/scan.tcl flow/settings/spares.tcl flow/scan_stitch.tcl
+INPUTS_place := $(STITCH) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/settings/spares.tcl flow/place.tcl
 
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)

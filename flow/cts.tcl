@@ -1,6 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/scan.tcl
+source flow/settings/spares.tcl
 
 define_corners slow fast
 read_lef $tech_lef
@@ -118,6 +119,7 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement
 
+check_spares $build/reports/place_spares.txt
 write_db $build/7_cts.odb
 
 # REPORTS

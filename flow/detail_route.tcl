@@ -1,6 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
 
 define_corners slow fast
 read_lef $tech_lef
@@ -137,6 +138,7 @@ if {$round > $trunk_repair_rounds} {
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 puts "antenna violations: $antennas"
 
+check_spares $build/reports/place_spares.txt
 write_db $build/9_route.odb
 
 # REPORTS

@@ -1,6 +1,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
 
 set final $build/final
 file mkdir $final
@@ -37,6 +38,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+check_spares $build/reports/place_spares.txt
 write_db $build/10_final.odb
 
 # HAND-OFF

@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/spares.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -8,6 +9,21 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $func_sdc
 set_dont_use $barred_cells
+
+# REVISION FIELD
+# Both ties of every pair stay as synthesized, the unread one with its open output, so that a
+# metal-only change can move the read wire within the pair.
+set pairs [revision_pairs]
+if {[dict size $pairs] != $revision_bits} {
+  error "[dict size $pairs] revision tie pairs, expected $revision_bits"
+}
+dict for {bit pair} $pairs {
+  dict for {level inst} $pair {
+    $inst setDoNotTouch 1
+    set net [[tie_output $inst] getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+  }
+}
 
 # CORE AND ROWS
 initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin

@@ -2,6 +2,7 @@ source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/spares.tcl
 
 define_corners slow fast
 read_lef $tech_lef
@@ -67,6 +68,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
 check_placement
 
+check_spares $build/reports/place_spares.txt
 write_db $build/8_groute.odb
 write_def $build/groute.def
 

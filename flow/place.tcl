@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/place.tcl
+source flow/settings/spares.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -17,9 +18,65 @@ pad_rule_cells
 # so their nets are buffered by repair_design below.
 buffer_ports -inputs -outputs
 
+# SPARE CELLS
+# Modules go in fixed on their grid before the timing-driven placement, so that it spreads the
+# other cells around them. They are made after the scan stitch and stay off every chain.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [spare_layout] spare_module_cells spare_width
+collect_obstacles
+set modules [dict create]
+foreach point [spare_grid] {
+  lassign $point area region row column x y
+  set name [spare_module_name $area $row $column]
+  set spot [free_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $spare_width \
+    [expr {round($spare_shift * $dbu)}]]
+  if {$spot eq ""} { error "no room for $name within $spare_shift um of ($x, $y)" }
+  lassign $spot x0 row_y orient
+  foreach inst [create_spare_module $name $spare_module_cells $x0 $row_y $orient] {
+    add_obstacle [$inst getBBox]
+  }
+  dict incr modules $region
+}
+global_connect
+puts "spare modules: [join [lmap {region count} $modules { string cat $count " " $region }] {, }];\
+  [llength $spare_module_cells] cells, [format %.3f [expr {double($spare_width) / $dbu}]] um wide each"
+
 # TIMING-DRIVEN PLACEMENT
 # It starts from the first placement, which the scan chains follow, with ideal clocks.
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# REVISION FIELD
+# Each pair stands side by side in one row, high tie to the west, at the free place nearest the
+# read-path cell that the wired tie drives. The ties and their nets were marked dont_touch at
+# the floorplan.
+set pair_reach [expr {round($revision_reach * $dbu)}]
+dict for {bit pair} [revision_pairs] {
+  set high [dict get $pair high]
+  set low [dict get $pair low]
+  set read ""
+  foreach inst [list $high $low] {
+    set loads [net_loads [[tie_output $inst] getNet]]
+    if {[llength $loads]} { lappend read [list $inst [lindex $loads 0]] }
+  }
+  if {[llength $read] != 1} { error "revision bit $bit has [llength $read] wired ties, expected 1" }
+  lassign [lindex $read 0] wired load
+  set box [[$load getInst] getBBox]
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  set spot [free_spot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    $width $pair_reach]
+  if {$spot eq ""} { error "no room for revision bit $bit near [[$load getInst] getName]" }
+  lassign $spot x0 row_y orient
+  foreach inst [list $high $low] {
+    $inst setOrient $orient
+    $inst setLocation $x0 $row_y
+    $inst setPlacementStatus FIRM
+    add_obstacle [$inst getBBox]
+    incr x0 [[$inst getMaster] getWidth]
+  }
+  puts [format "revision bit %d: %s read by %s, pair at (%.3f, %.3f)" $bit [$wired getName] \
+    [[$load getInst] getName] [expr {[[$high getBBox] xMin] / double($dbu)}] [expr {$row_y / double($dbu)}]]
+}
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
@@ -34,8 +91,12 @@ check_placement
 write_db $build/6_place.odb
 write_def $build/placed.def
 
-# REPORTS
 set reports $build/reports
+set handle [open $reports/place_spares.txt w]
+puts $handle [join [spare_census] \n]
+close $handle
+
+# REPORTS
 estimate_parasitics -placement
 report_design_area > $reports/place_area.txt
 report_worst_slack -max > $reports/place_slack.txt

@@ -8,8 +8,9 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 VIEW_CORNERS := slow typical fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
 
-ROUTE_SETTINGS := $(COMMON) flow/settings/cts.tcl flow/settings/route.tcl
-INPUTS_cts := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/settings/scan.tcl flow/cts.tcl
+ROUTE_SETTINGS := $(COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/spares.tcl
+INPUTS_cts := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/settings/scan.tcl flow/settings/spares.tcl \
+  flow/cts.tcl
 INPUTS_groute := $(CLOCKED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/settings/floorplan.tcl flow/global_route.tcl
 INPUTS_droute := $(GROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/detail_route.tcl
 INPUTS_finish := $(ROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/finish.tcl

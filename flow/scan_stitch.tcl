@@ -1,5 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/scan.tcl
+source flow/settings/spares.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -14,7 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 set stripe [expr {int($scan_stripe * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   lassign [$inst getLocation] x y
   lappend flops [concat [serpentine_key $x $y $stripe] [list $inst]]
 }

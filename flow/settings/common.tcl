@@ -31,7 +31,7 @@ set padded_pin_count 5
 
 # One site of padding on each side of every scan flop, clock gate and cell with five or
 # more signal pins. The placer keeps no padding in the database, so each placing stage sets it.
-proc pad_rule_cells {} {
+proc padded_masters {} {
   set masters {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -46,6 +46,11 @@ proc pad_rule_cells {} {
       }
     }
   }
+  return $masters
+}
+
+proc pad_rule_cells {} {
+  set masters [padded_masters]
   set_placement_padding -masters $masters -left 1 -right 1
   return [llength $masters]
 }

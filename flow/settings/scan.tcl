@@ -131,11 +131,12 @@ proc stitch_chains {flops} {
   }
 }
 
-# Scan flops grouped by the net on their clock pin, which after the tree is a leaf of it.
+# Scan flops grouped by the net on their clock pin, which after the tree is a leaf of it. Spare
+# flops stay off the chains.
 proc flops_by_leaf {} {
   set leaves [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set net [[$inst findITerm CLK] getNet]
     dict lappend leaves [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
   }
