@@ -419,8 +419,11 @@ check "scan chains" {
   if {![llength $first_stages]} { error "no sync_cell instance in the RTL" }
   set scan_flops 0
   set synchronizer_flops 0
+  set spare_flops 0
   foreach inst $cells {
-    if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      if {[string match ${spare_prefix}_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+    }
     foreach instance $first_stages {
       if {[regexp "(^|\[./\])${instance}\[./\]stage1(\\\$|$)" [$inst getName]]} { incr synchronizer_flops }
     }
@@ -477,9 +480,177 @@ check "scan chains" {
   if {$synchronizer_flops != [llength $first_stages]} {
     lappend problems "$synchronizer_flops synchronizer first stages found for [llength $first_stages] sync_cell instances"
   }
-  report "scan chains" [format "%d chains, %d to %d flops (%s %% spread, limit 10 %%), %d of %d scan flops chained, %d synchronizer first stages%s" \
+  report "scan chains" [format "%d chains, %d to %d flops (%s %% spread, limit 10 %%), %d of %d scan flops chained, %d spare flops off the chains, %d synchronizer first stages%s" \
     [llength $lengths] $shortest $longest [expr {$spread eq "inf" ? "inf" : [format %.2f $spread]}] $chained $scan_flops \
-    $synchronizer_flops [expr {[llength $problems] ? "; [join $problems {; }]" : ""}]] [expr {![llength $problems]}]
+    $spare_flops $synchronizer_flops [expr {[llength $problems] ? "; [join $problems {; }]" : ""}]] [expr {![llength $problems]}]
+}
+
+# SPARE MODULES
+# Modules are found by name, spare_AREA_rROW_cCOLUMN_CELL, and compared with the grid and the
+# module of the settings: every cell fixed at its place in a row, every input on one of the
+# module's own ties, and every output open.
+check "spare modules" {
+  lassign [spare_layout] layout width
+  set expected [dict create]
+  foreach point [spare_grid] {
+    lassign $point area region row column x y
+    dict set expected [spare_module_name $area $row $column] [list $region $x $y]
+  }
+  set found [dict create]
+  set strays {}
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}_* $name]} continue
+    if {![regexp {^(.+_r\d+_c\d+)_([a-z0-9]+)$} $name -> module suffix] || ![dict exists $expected $module]} {
+      lappend strays $name
+      continue
+    }
+    dict set found $module $suffix $inst
+  }
+  set counts [dict create]
+  set missing {}
+  set problems {}
+  set worst 0.0
+  dict for {module where} $expected {
+    lassign $where region x y
+    if {![dict exists $counts $region]} { dict set counts $region 0 }
+    if {![dict exists $found $module]} {
+      lappend missing $module
+      continue
+    }
+    set members [dict get $found $module]
+    set complete 1
+    foreach cell $layout {
+      lassign $cell suffix master
+      if {![dict exists $members $suffix] || [[[dict get $members $suffix] getMaster] getName] ne [$master getName]} {
+        lappend problems "$module has no [$master getName] $suffix"
+        set complete 0
+      }
+    }
+    if {[dict size $members] != [llength $layout]} {
+      lappend problems "$module has [dict size $members] cells, expected [llength $layout]"
+      set complete 0
+    }
+    if {!$complete} continue
+    dict incr counts $region
+    set first [[dict get $members [lindex $layout 0 0]] getBBox]
+    set origin [$first xMin]
+    set row_y [$first yMin]
+    foreach cell $layout {
+      lassign $cell suffix master tie offset
+      set inst [dict get $members $suffix]
+      set box [$inst getBBox]
+      if {[$box xMin] != $origin + $offset || [$box yMin] != $row_y} {
+        lappend problems [format "%s stands at (%.3f, %.3f), off its module's row" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+    }
+    set shift [expr {abs([microns [expr {$origin + $width / 2.0}]] - $x) + abs([microns [expr {$row_y + [$first getDY] / 2.0}]] - $y)}]
+    set worst [expr {max($worst, $shift)}]
+    if {$shift > $spare_shift} {
+      lappend problems [format "%s stands %.2f um from its grid point" $module $shift]
+    }
+  }
+  foreach module $missing { lappend problems "$module missing" }
+  foreach name $strays { lappend problems "$name belongs to no module of the grid" }
+  set shown [lrange $problems 0 2]
+  if {[llength $problems] > 3} { lappend shown "[expr {[llength $problems] - 3}] more" }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  report "spare modules" [format "%d of %d modules (%s), %.3f um wide, at most %.2f um from the grid (limit %.1f)%s" \
+    $total [dict size $expected] [join [lmap {region count} $counts { string cat $region " " $count }] {, }] \
+    [microns $width] $worst $spare_shift [expr {[llength $problems] ? "; [join $shown {; }]" : ""}]] \
+    [expr {![llength $problems]}]
+}
+
+check "spare wiring" {
+  set tied 0
+  set open 0
+  set problems {}
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![regexp "^(${spare_prefix}_.+_r\\d+_c\\d+)_\[a-z0-9\]+$" $name -> module]} continue
+    set is_tie [string match TIE* [[$inst getMaster] getName]]
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$term getNet]
+      set pin "$name/[$mterm getName]"
+      if {[$mterm getIoType] eq "INPUT"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]] ||
+            ![string match ${module}_tie* [[$driver getInst] getName]]} {
+          lappend problems "$pin is not on its module's tie"
+        } else {
+          incr tied
+        }
+      } elseif {$is_tie} {
+        if {$net eq "NULL"} { continue }
+        foreach other [$net getITerms] {
+          if {![string match ${module}_* [[$other getInst] getName]]} { lappend problems "$pin reaches [[$other getInst] getName]" }
+        }
+        if {[llength [$net getBTerms]]} { lappend problems "$pin reaches a port" }
+      } elseif {$net ne "NULL" && [llength [net_loads $net]]} {
+        lappend problems "$pin drives [llength [net_loads $net]] pins"
+      } else {
+        incr open
+      }
+    }
+  }
+  if {!$tied} { error "no spare cell found" }
+  set shown [lrange $problems 0 2]
+  if {[llength $problems] > 3} { lappend shown "[expr {[llength $problems] - 3}] more" }
+  report "spare wiring" "$tied inputs on their module's ties, $open outputs open[expr {[llength $problems] ? "; [join $shown {; }]" : ""}]" \
+    [expr {![llength $problems]}]
+}
+
+# REVISION FIELD
+# Each pair abuts in one row and is fixed, exactly one of its ties is read, and the ties read
+# give the package's METAL_REVISION.
+check "revision ties" {
+  set handle [open rtl/penticton_pkg.sv]
+  set package [read $handle]
+  close $handle
+  if {![regexp {METAL_REVISION\s*=\s*8'h([0-9A-Fa-f]{2})} $package -> hex]} { error "no METAL_REVISION in the package" }
+  set expected [expr {"0x$hex"}]
+  set pairs [revision_pairs]
+  set value 0
+  set problems {}
+  set farthest 0.0
+  if {[dict size $pairs] != $revision_bits} { lappend problems "[dict size $pairs] pairs, expected $revision_bits" }
+  dict for {bit pair} $pairs {
+    set high [dict get $pair high]
+    set low [dict get $pair low]
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+      lappend problems "bit $bit ties do not abut"
+    }
+    foreach inst [list $high $low] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "[$inst getName] is not fixed" }
+    }
+    set read {}
+    foreach {level inst} [list 1 $high 0 $low] {
+      set loads [net_loads [[tie_output $inst] getNet]]
+      if {[llength $loads]} { lappend read $level [lindex $loads 0] }
+    }
+    if {[llength $read] != 2} {
+      lappend problems "bit $bit has [expr {[llength $read] / 2}] ties read"
+      continue
+    }
+    lassign $read level load
+    set value [expr {$value | ($level << $bit)}]
+    set load_box [[$load getInst] getBBox]
+    set distance [microns [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - [$high_box xMax]) +
+                                 abs(([$load_box yMin] + [$load_box yMax]) / 2 - ([$high_box yMin] + [$high_box yMax]) / 2)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $revision_reach} { lappend problems [format "bit %d is %.1f um from its read cell" $bit $distance] }
+  }
+  if {$value != $expected} { lappend problems [format "ties read 0x%02X" $value] }
+  report "revision ties" [format "%d pairs abutting and fixed, read 0x%02X (package 0x%02X), at most %.1f um from the read cells (limit %.1f)%s" \
+    [dict size $pairs] $value $expected $farthest $revision_reach [expr {[llength $problems] ? "; [join [lrange $problems 0 2] {; }]" : ""}]] \
+    [expr {![llength $problems]}]
 }
 
 finish

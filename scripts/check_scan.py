@@ -34,12 +34,19 @@ class CheckError(Exception):
     pass
 
 
-def settings_value(name):
-    text = (ROOT / "flow" / "settings" / "scan.tcl").read_text()
+def settings_value(name, settings="scan.tcl"):
+    text = (ROOT / "flow" / "settings" / settings).read_text()
     match = re.search(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
     if not match:
         raise CheckError(f"flow settings have no {name}")
     return match.group(1)
+
+
+def spare_flops(netlist):
+    """Scan flops of the spare modules, which stay off every chain."""
+    prefix = settings_value("spare_prefix", "spares.tcl") + "_"
+    return {name for cell, name, body in INSTANCE.findall(netlist)
+            if name.startswith(prefix) and re.search(r"\.SI\s*\(", body)}
 
 
 def cell_inputs():
@@ -55,11 +62,12 @@ def trace_chains(netlist, chains):
     loads = {}
     outputs = {}
     scan_flops = set()
+    spares = spare_flops(netlist)
     for cell, name, body in INSTANCE.findall(netlist):
         if cell in ("module", "input", "output", "wire"):
             continue
         pins = {pin: (net or "").strip() for pin, net in CONNECTION.findall(body)}
-        if "SI" in pins:
+        if "SI" in pins and name not in spares:
             scan_flops.add(name)
         for pin, net in pins.items():
             if not net:
@@ -161,7 +169,9 @@ def main():
                 raise CheckError(f"netlist not written from {options.def_file}, see {work / 'write_netlist.log'}")
         else:
             netlist_path = Path(options.netlist).resolve()
-        structure = trace_chains(netlist_path.read_text(), chains)
+        text = netlist_path.read_text()
+        structure = trace_chains(text, chains)
+        spares = spare_flops(text)
         longest = max(len(members) for members, _ in structure)
         rows = simulate(netlist_path, work, longest + options.margin)
     except (CheckError, OSError, KeyError) as error:
@@ -173,6 +183,20 @@ def main():
     # scan_in is unknown before cycle 0, so a chain of N flops first shows a known bit on line N.
     # Bit i of each logged vector is the character counted from the right.
     print(f"scan shift: {chains} chains, {len(rows) - 1} cycles at 100 MHz, scan_mode = scan_en = 1")
+
+    # FULL SCAN
+    # Every functional scan flop is in a chain, or tracing has failed above. The spare flops are
+    # off every chain by design, with their inputs tied, and must stay so.
+    chained = {name for members, _ in structure for name in members}
+    spares_chained = sorted(spares & chained)
+    print(f"full scan: {len(chained - spares)} functional scan flops, all in {chains} chains PASS")
+    passes += 1
+    detail = f" ({len(spares_chained)} in a chain, such as {spares_chained[0]})" if spares_chained else ""
+    print(f"spare flops: {len(spares)} off every chain by design {'FAIL' if spares_chained else 'PASS'}{detail}")
+    if spares_chained:
+        failures += 1
+    else:
+        passes += 1
 
     # BALANCE
     # The longest chain may be at most 10 % above the shortest, and no chain ends on the first

@@ -42,6 +42,27 @@ fi
 expect_failure missing_def '^design .*unreadable' \
     env PLACED_DEF="$work/none.def" openroad -no_init -exit scripts/check_floorplan.tcl
 
+# SPARES AND REVISION TIES
+make_bad_spares() {
+    python3 tests/checks/make_bad_spares.py "$@" || { failed=$((failed + 1)); return 1; }
+}
+if make_bad_spares spare-moved "$placed_def" "$work/spare_moved.def"; then
+    expect_failure spare_moved '^spare modules .*off its module.s row.*FAIL$' \
+        env PLACED_DEF="$work/spare_moved.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+if make_bad_spares module-missing "$placed_def" "$work/module_missing.def"; then
+    expect_failure module_missing '^spare modules .* missing.*FAIL$' \
+        env PLACED_DEF="$work/module_missing.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+if make_bad_spares spare-untied "$placed_def" "$work/spare_untied.def"; then
+    expect_failure spare_untied '^spare wiring .*is not on its module.s tie.*FAIL$' \
+        env PLACED_DEF="$work/spare_untied.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+if make_bad_spares pair-apart "$placed_def" "$work/pair_apart.def"; then
+    expect_failure pair_apart '^revision ties .*bit 3 ties do not abut.*FAIL$' \
+        env PLACED_DEF="$work/pair_apart.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
+
 # SCAN SHIFT
 # The good netlist comes from the placed design; one bad copy breaks a chain's wiring, the other
 # leaves the wiring whole but takes one flop out of shift, which only the simulation sees.
@@ -58,6 +79,10 @@ if python3 scripts/check_scan.py --def "$placed_def" --work "$work/scan_good" > 
     if make_bad scan-enable "$netlist" "$work/scan_enable.v"; then
         expect_failure chain_not_shifting '^chain +[0-9]+: .*FAIL' \
             python3 scripts/check_scan.py --netlist "$work/scan_enable.v" --work "$work/scan_enable"
+    fi
+    if make_bad_spares spare-in-chain "$netlist" "$work/spare_in_chain.v"; then
+        expect_failure spare_in_chain '^spare flops: [0-9]+ off every chain by design FAIL \(1 in a chain' \
+            python3 scripts/check_scan.py --netlist "$work/spare_in_chain.v" --work "$work/spare_in_chain"
     fi
 else
     echo "scan shift on the placed design failed, see $work/scan_good.log"
