@@ -139,7 +139,7 @@ check-scan-reset-selftest: $(FINAL_DEF)
 	  test $$status -ne 0 && grep -q '^SCAN RESET FAIL before any clock edge' $(CHECKS)/scan_reset_bad/check.log
 
 # Insertion delay and skew over every register and macro clock pin, one session a corner.
-.PHONY: check-clock check-routed check-routed-selftest
+.PHONY: check-clock check-clock-selftest check-routed check-routed-selftest
 check-clock: $(FINAL_DEF)
 	@mkdir -p $(CHECKS); for corner in slow typical fast; do \
 	  rm -f $(CHECKS)/clock_$$corner.txt; \
@@ -150,6 +150,17 @@ check-clock: $(FINAL_DEF)
 	  cat $(CHECKS)/clock_$$corner.txt || failed=1; \
 	  test "$$(cat $(CHECKS)/clock_$$corner.status)" = 0 || failed=1; \
 	done; test $$failed -eq 0
+
+# The same check at the slow corner on a copy whose first spare flop has its clock pin on the
+# wrong tie, which must fail on the spare line.
+check-clock-selftest: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/clock_bad
+	python3 tests/checks/make_bad_spares.py spare-clocked $(FINAL_DEF) $(CHECKS)/clock_bad/penticton.def
+	CLOCK_CORNER=slow CLOCK_REPORT=$(CHECKS)/clock_bad/clock_slow.txt ROUTED_DEF=$(CHECKS)/clock_bad/penticton.def \
+	  ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef openroad -no_init -exit scripts/clock_report.tcl \
+	  > $(CHECKS)/clock_bad/clock_slow.log 2>&1; status=$$?; grep '^spare flops' $(CHECKS)/clock_bad/clock_slow.txt; \
+	  test $$status -ne 0 && grep -Eq '^spare flops .*1 elsewhere \(spare_[a-z_]+_r[0-9]+_c[0-9]+_flop0/CLK\) FAIL$$' \
+	    $(CHECKS)/clock_bad/clock_slow.txt
 
 # Wiring, supplies, macros, router DRC, constraints and slack of the finished layout in both
 # modes, about 7 minutes with its five sessions side by side (some 13 GB).
@@ -205,7 +216,7 @@ early: $(BUILD)/placed.def
 CI_FUNCTION := test-model function check-reset
 CI_BUILD := place picture early check-floorplan check-selftest gds views
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
-  check-rules check-rules-selftest
+  check-clock-selftest check-rules check-rules-selftest
 CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
   $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 CI_LOGS := $(BUILD)/ci

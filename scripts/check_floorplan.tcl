@@ -605,6 +605,67 @@ check "spare wiring" {
     [expr {![llength $problems]}]
 }
 
+# SPARE REACH
+# Manhattan distance from the centre of every other standard cell to the centre of the nearest
+# module of the area that holds it. A cell in no area is measured to the nearest module of any.
+check "spare reach" {
+  set centres [dict create]
+  foreach inst $cells {
+    if {![regexp "^${spare_prefix}_(\[a-z_\]+)_r\\d+_c\\d+_" [$inst getName] module_name area]} continue
+    regexp {^(.+_r\d+_c\d+)_} [$inst getName] -> module
+    set box [$inst getBBox]
+    if {[dict exists $centres $area $module]} {
+      lassign [dict get $centres $area $module] x0 y0 x1 y1
+      dict set centres $area $module [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set centres $area $module [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict size $centres]} { error "no spare module found" }
+  set points [dict create]
+  set every {}
+  dict for {area modules} $centres {
+    dict for {module extent} $modules {
+      lassign $extent x0 y0 x1 y1
+      set point [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      dict lappend points $area $point
+      lappend every $point
+    }
+  }
+  set worst [dict create]
+  set outside 0
+  set outside_worst 0.0
+  set measured 0
+  foreach inst $cells {
+    if {[string match ${spare_prefix}_* [$inst getName]] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set home ""
+    foreach {area region x0 y0 x1 y1} $spare_areas {
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set home $area; break }
+    }
+    set candidates [expr {$home eq "" ? $every : [dict get $points $home]}]
+    set nearest 1e9
+    foreach point $candidates {
+      lassign $point px py
+      set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+    }
+    incr measured
+    if {$home eq ""} {
+      incr outside
+      set outside_worst [expr {max($outside_worst, $nearest)}]
+    } elseif {![dict exists $worst $home] || $nearest > [dict get $worst $home]} {
+      dict set worst $home $nearest
+    }
+  }
+  set farthest [tcl::mathfunc::max $outside_worst {*}[dict values $worst]]
+  report "spare reach" [format "%d cells, farthest %.1f um from a module of their area (limit %.1f): %s; %d cells in no area, farthest %.1f um" \
+    $measured $farthest $spare_reach [join [lmap {area distance} $worst { format "%s %.1f" $area $distance }] {, }] \
+    $outside $outside_worst] [expr {$measured > 0 && $farthest <= $spare_reach}]
+}
+
 # REVISION FIELD
 # Each pair abuts in one row and is fixed, exactly one of its ties is read, and the ties read
 # give the package's METAL_REVISION.

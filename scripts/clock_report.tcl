@@ -104,6 +104,33 @@ check sinks {
   }
 }
 
+proc shown {names} {
+  set list [lrange $names 0 4]
+  if {[llength $names] > 5} { lappend list "[expr {[llength $names] - 5}] more" }
+  return [join $list {, }]
+}
+
+# SPARE FLOPS
+# The spare modules' flops have their clock pins on the module's own low tie and no clock. They
+# are counted apart, and one on any other net fails.
+set spare_sinks {}
+set spare_problems {}
+foreach name [dict keys $sinks] {
+  if {![regexp {^(spare_.+_r\d+_c\d+)_[a-z0-9]+/CLK$} $name -> module]} continue
+  set inst [$block findInst [string range $name 0 end-4]]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne "${module}_tielo"} {
+    lappend spare_problems $name
+  } else {
+    lappend spare_sinks $name
+  }
+  dict unset sinks $name
+}
+report "spare flops" [format "%d clock pins on their modules' low ties, off the tree%s" [llength $spare_sinks] \
+  [expr {[llength $spare_problems] ? "; [llength $spare_problems] elsewhere ([shown $spare_problems])" : ""}]] \
+  [expr {![llength $spare_problems]}]
+
 set times {clk {} pclk {}}
 set untimed {}
 set both {}
@@ -140,11 +167,6 @@ proc spread {entries} {
   return [list $first $first_name $last $last_name [expr {$sum / [llength $entries]}] $late_most $early_least]
 }
 
-proc shown {names} {
-  set list [lrange $names 0 4]
-  if {[llength $names] > 5} { lappend list "[expr {[llength $names] - 5}] more" }
-  return [join $list {, }]
-}
 
 # CORE CLOCK
 set entries [dict get $times clk]

@@ -46,6 +46,10 @@ set spare_areas {
 # A module may stand this far from its grid point, to clear taps and macro halos.
 set spare_shift 4.0
 
+# Every other standard cell lies within this Manhattan distance of a module of its own area: half
+# a grid cell each way plus the shift, with margin.
+set spare_reach 25.0
+
 # Grid points as {area region row column x y}, x and y in um.
 proc spare_grid {} {
   set points {}

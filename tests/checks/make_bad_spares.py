@@ -32,10 +32,7 @@ def spare_moved(source, target):
     Path(target).write_text(text)
 
 
-def module_missing(source, target):
-    # The first module goes, with its tie nets.
-    text = Path(source).read_text()
-    module = first_module(text)
+def remove_module(text, module):
     components = re.findall(rf"^\s+- {module}_\w+ \w+ \+ (?:FIXED|PLACED) .*\n", text, re.M)
     nets = re.findall(rf"^\s+- {module}_(?:high|low) [^;]*;\n", text, re.M)
     if len(components) < 2 or len(nets) != 2:
@@ -45,6 +42,24 @@ def module_missing(source, target):
     for section, removed in (("COMPONENTS", len(components)), ("NETS", len(nets))):
         text = re.sub(rf"^{section} (\d+) ;", lambda match: f"{section} {int(match.group(1)) - removed} ;",
                       text, count=1, flags=re.M)
+    return text
+
+
+def module_missing(source, target):
+    # The first module goes, with its tie nets.
+    text = Path(source).read_text()
+    Path(target).write_text(remove_module(text, first_module(text)))
+
+
+def modules_thinned(source, target):
+    # Every module of the score area but the first goes, so that most of the area's cells lie
+    # far from a spare.
+    text = Path(source).read_text()
+    modules = sorted(set(re.findall(r"^\s+- (spare_score_r\d+_c\d+)_tiehi ", text, re.M)))
+    if len(modules) < 2:
+        sys.exit(f"cannot make the bad input: {len(modules)} modules in the score area")
+    for module in modules[1:]:
+        text = remove_module(text, module)
     Path(target).write_text(text)
 
 
@@ -89,12 +104,28 @@ def spare_in_chain(source, target):
     Path(target).write_text(text)
 
 
+def spare_clocked(source, target):
+    # The clock pin of the first module's first flop leaves the low tie for the high tie.
+    text = Path(source).read_text()
+    module = first_module(text)
+    pin = f" ( {module}_flop0 CLK )"
+    low = re.search(rf"^(\s+- {module}_low .*?)(?=\n\s+- |\nEND NETS)", text, re.M | re.S)
+    high = re.search(rf"^\s+- {module}_high ", text, re.M)
+    if not low or pin not in low.group(1) or not high:
+        sys.exit(f"cannot make the bad input: {module}_flop0 CLK is not on the module's low tie")
+    text = text.replace(low.group(1), low.group(1).replace(pin, "", 1), 1)
+    text = re.sub(rf"^(\s+- {module}_high)", lambda match: match.group(1) + pin, text, count=1, flags=re.M)
+    Path(target).write_text(text)
+
+
 KINDS = {
     "spare-moved": spare_moved,
     "module-missing": module_missing,
+    "modules-thinned": modules_thinned,
     "spare-untied": spare_untied,
     "pair-apart": pair_apart,
     "spare-in-chain": spare_in_chain,
+    "spare-clocked": spare_clocked,
 }
 
 if __name__ == "__main__":

@@ -54,6 +54,10 @@ if make_bad_spares module-missing "$placed_def" "$work/module_missing.def"; then
     expect_failure module_missing '^spare modules .* missing.*FAIL$' \
         env PLACED_DEF="$work/module_missing.def" openroad -no_init -exit scripts/check_floorplan.tcl
 fi
+if make_bad_spares modules-thinned "$placed_def" "$work/modules_thinned.def"; then
+    expect_failure modules_thinned '^spare reach .*score ([1-9][0-9]{2}|[3-9][0-9])\.[0-9].*FAIL$' \
+        env PLACED_DEF="$work/modules_thinned.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
 if make_bad_spares spare-untied "$placed_def" "$work/spare_untied.def"; then
     expect_failure spare_untied '^spare wiring .*is not on its module.s tie.*FAIL$' \
         env PLACED_DEF="$work/spare_untied.def" openroad -no_init -exit scripts/check_floorplan.tcl
