@@ -88,6 +88,29 @@ repair_design -case_ports -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement
 
+# CASE-ANALYSIS TREES
+# The trees of ports held constant in both modes are never timed again, so a later repair can
+# size one of their buffers down to make room for hold cells and leave it too weak for its loads.
+# Their repeaters are kept as this stage sized them.
+set held 0
+foreach port $case_ports {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      $inst setDoNotTouch 1
+      incr held
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+puts "repeaters held on the trees of $case_ports: $held"
+
 write_db $build/6_place.odb
 write_def $build/placed.def
 
