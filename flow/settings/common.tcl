@@ -92,17 +92,22 @@ proc report_scenes {file} {
 # Hold endpoints behind input ports inside a margin, by interface.
 proc report_port_hold {label margin} {
   set_mode func
-  set counts [dict create feat 0 wload 0 apb 0 other 0]
-  set paths [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
-    -group_path_count 100000 -endpoint_path_count 1]
-  foreach path $paths {
-    set start [get_full_name [get_property $path startpoint]]
-    switch -glob -- $start {
-      feat_* { dict incr counts feat }
-      wload_* { dict incr counts wload }
-      apb_* { dict incr counts apb }
-      default { dict incr counts other }
+  set counts {}
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    if {[string match shift_* $name]} continue
+    set classes [dict create feat 0 wload 0 apb 0 other 0]
+    set paths [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
+      -scenes $name -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      switch -glob -- [get_full_name [get_property $path startpoint]] {
+        feat_* { dict incr classes feat }
+        wload_* { dict incr classes wload }
+        apb_* { dict incr classes apb }
+        default { dict incr classes other }
+      }
     }
+    lappend counts "$name $classes"
   }
-  puts "input-port hold endpoints inside $margin ps, $label: $counts"
+  puts "input-port hold endpoints inside $margin ps, $label: [join $counts {; }]"
 }
