@@ -83,6 +83,25 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
 	$(call picture,$<,$@)
 
+# Cells and macros coloured by unit, with the legend beside the die, and a companion with the
+# legend below that frames the die as the routed picture does (11.8 um, 19 of its 600 pixels, on
+# every side), so that the two can stand side by side. The README's copies are cut to 600 pixels
+# and 64 colours, made by hand and committed.
+.PHONY: placement-picture readme-placement-picture
+PLACEMENT_PICTURES := $(BUILD)/placed_units.png $(BUILD)/placed_units_beside.png
+placement-picture: $(PLACEMENT_PICTURES)
+$(BUILD)/placed_units.png: UNIT_PICTURE_OPTIONS := --legend right
+$(BUILD)/placed_units_beside.png: UNIT_PICTURE_OPTIONS := --legend below --margin 11.8
+$(PLACEMENT_PICTURES): $(BUILD)/%.png: $(BUILD)/placed.def scripts/unit_picture.py
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/unit_picture.py $< $@ --lef $(STREAM_LEFS) $(UNIT_PICTURE_OPTIONS) > $(BUILD)/logs/$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
+	cat $(BUILD)/logs/$*.log
+
+readme-placement-picture: $(PLACEMENT_PICTURES)
+	for name in $(notdir $(basename $(PLACEMENT_PICTURES))); do \
+	  convert $(BUILD)/$$name.png -resize 600x -colors 64 PNG8:doc/images/$$name.png || exit 1; done
+
 include flow/route.mk
 include flow/handoff.mk
 
