@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import collections
+import csv
 import datetime
 import fnmatch
 import hashlib
@@ -42,7 +43,7 @@ def view_files(modes, corners):
     files = [f'{DESIGN}.{suffix}' for suffix in ('odb', 'def', 'gds', 'lef', 'v', 'spef')]
     files += [f'{DESIGN}_{mode}.sdc' for mode in modes]
     files += [f'{DESIGN}_{mode}_{corner}.lib' for mode in modes for corner in corners]
-    return files + ['rule_report.txt']
+    return files + ['rule_report.txt', SPARE_FILE, TIE_FILE]
 
 
 def bit_names(name, width_range):
@@ -391,6 +392,287 @@ def read_sdc(path):
     return clocks, cases, delays, bounded, uncertain
 
 
+# SPARE CELLS AND REVISION TIES
+SPARE_FILE = 'spare_cells.csv'
+TIE_FILE = 'revision_ties.csv'
+SPARE_PREFIX = 'spare_'
+SPARE_MODULE = re.compile(r'(spare_(.+?)_r\d+_c\d+)_\w+$')
+TIE_NAME = re.compile(r'u_revision[./]g_bit\[(\d+)\][./]u_(high|low)$')
+PHYSICAL_ONLY = ('FILLER', 'DECAP', 'TAPCELL')
+TIE_MASTERS = {'high': 'TIEHI', 'low': 'TIELO'}
+REVISION_BITS = 8
+SPARE_COLUMNS = ['instance', 'master', 'x_um', 'y_um', 'orientation', 'status', 'module', 'area']
+TIE_COLUMNS = ['bit', 'value', 'wired', 'read_net', 'loads'] + [
+    f'{level}_{item}' for level in ('high', 'low') for item in ('instance', 'master', 'x_um', 'y_um', 'orientation')]
+
+
+def read_pin_directions(paths):
+    directions = collections.defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ['MACRO']:
+                macro = words[1]
+            elif macro and words[:1] == ['PIN']:
+                pin = words[1]
+            elif macro and pin and words[:1] == ['DIRECTION']:
+                directions[macro][pin] = words[1].rstrip(';')
+            elif words[:1] == ['END'] and len(words) > 1 and words[1] in (pin, macro):
+                pin = None if words[1] == pin else pin
+                macro = None if words[1] == macro else macro
+    if not directions:
+        raise CheckError('no pin directions in the cell LEF files')
+    return directions
+
+
+def direction_of(directions, master, pin):
+    try:
+        return directions[master][pin]
+    except KeyError:
+        raise CheckError(f'no direction for pin {pin} of {master} in the cell LEF files')
+
+
+def read_layout_cells(path):
+    """Masters of the DEF's cells, places of its spare cells and revision ties, and the nets on the ties."""
+    units = None
+    masters = {}
+    cells = {}
+    nets = {}
+    placement = re.compile(r'\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)')
+    connection = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
+    section = None
+    entry = ''
+    net, pins = None, []
+
+    def keep():
+        if any(TIE_NAME.search(instance) for instance, _ in pins):
+            nets[net] = pins
+
+    with open(path) as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith('UNITS DISTANCE MICRONS'):
+                    units = int(line.split()[3])
+                elif line.startswith('COMPONENTS '):
+                    section = 'components'
+                elif line.startswith('NETS '):
+                    section = 'nets'
+                continue
+            if line.startswith('END '):
+                if section == 'nets':
+                    keep()
+                section = None
+                continue
+            if section == 'components':
+                entry += line
+                if ';' not in line:
+                    continue
+                words = entry.split()
+                text, entry = entry, ''
+                if len(words) < 3 or words[2].startswith(PHYSICAL_ONLY):
+                    continue
+                name = words[1].replace('\\', '')
+                masters[name] = words[2]
+                if name.startswith(SPARE_PREFIX) or TIE_NAME.search(name):
+                    match = placement.search(text)
+                    status, x, y, orientation = match.groups() if match else ('UNPLACED', 0, 0, '')
+                    cells[name] = {'master': words[2], 'x_um': int(x) / units, 'y_um': int(y) / units,
+                                   'orientation': orientation, 'status': status}
+            elif section == 'nets':
+                # A net's pins may run on over further lines, each starting with a bracket.
+                if line.startswith('    - '):
+                    keep()
+                    net, pins = line.split()[1].replace('\\', ''), []
+                elif not line.lstrip().startswith('('):
+                    continue
+                head = re.split(r'\s\+\s|;', line, maxsplit=1)[0]
+                pins += [(instance.replace('\\', ''), pin) for instance, pin in connection.findall(head)]
+    if units is None or not masters:
+        raise CheckError(f'{path} has no UNITS or no COMPONENTS')
+    return masters, cells, nets
+
+
+def read_netlist_cells(path):
+    """Masters and pin nets of the netlist's instances, and the nets that leave through a port or an assign."""
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(rf'\bmodule\s+{DESIGN}\s*\(', text)
+    if not start:
+        raise CheckError(f'no module {DESIGN} in {path}')
+    body = text[start.end():text.find('endmodule', start.end())]
+    leaving = set()
+    for high, low, name in re.findall(r'^\s*output\s*(?:\[(\d+):(\d+)\])?\s*([\w$]+)\s*;', body, re.M):
+        leaving.update(bit_names(name, (int(high), int(low)) if high else None))
+    leaving.update(source.lstrip('\\') for source in re.findall(r'^\s*assign\s+\S+\s*=\s*(\S+?)\s*;', body, re.M))
+    instances = {}
+    instance = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(([^;]*)\)\s*;', re.M)
+    pin = re.compile(r'\.(\w+)\s*\(([^()]*)\)')
+    for master, name, pins in instance.findall(body):
+        if master in ('module', 'input', 'output', 'inout', 'wire', 'assign'):
+            continue
+        instances[name.lstrip('\\')] = (master, {pin_name: net.strip().lstrip('\\') for pin_name, net in pin.findall(pins)})
+    return instances, leaving
+
+
+def tie_pairs(names):
+    pairs = collections.defaultdict(dict)
+    for name in names:
+        match = TIE_NAME.search(name)
+        if match:
+            pairs[int(match.group(1))][match.group(2)] = name
+    return pairs
+
+
+def layout_wiring(masters, cells, nets, directions):
+    """Output net and load count of each revision tie in the DEF."""
+    wiring = {}
+    for name, cell in cells.items():
+        if not TIE_NAME.search(name):
+            continue
+        if cell['master'] not in directions:
+            raise CheckError(f'{cell["master"]} of {name} is not in the cell LEF files')
+        outputs = {(name, pin) for pin, kind in directions[cell['master']].items() if kind == 'OUTPUT'}
+        net = next((net for net, pins in nets.items() if outputs & set(pins)), '')
+        loads = 0
+        for instance, pin in nets.get(net, []):
+            if instance == 'PIN':
+                loads += 1
+            elif instance not in masters:
+                raise CheckError(f'net {net} reaches {instance}, which is no component')
+            elif direction_of(directions, masters[instance], pin) in ('INPUT', 'INOUT'):
+                loads += 1
+        wiring[name] = (net, loads)
+    return wiring
+
+
+def netlist_wiring(instances, leaving, names, directions):
+    """Output net and load count of each named tie in the netlist."""
+    drivers = {}
+    for name in names:
+        if name not in instances:
+            continue
+        master, pins = instances[name]
+        nets = [net for pin, net in pins.items() if direction_of(directions, master, pin) == 'OUTPUT' and net]
+        drivers[name] = nets[0] if nets else ''
+    loads = collections.Counter()
+    wanted = {net for net in drivers.values() if net}
+    for instance, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if net in wanted and direction_of(directions, master, pin) in ('INPUT', 'INOUT'):
+                loads[net] += 1
+    for net in wanted & leaving:
+        loads[net] += 1
+    return {name: (net, loads[net] if net else 0) for name, net in drivers.items()}
+
+
+def spare_rows(cells):
+    rows = []
+    for name in sorted(cell for cell in cells if cell.startswith(SPARE_PREFIX)):
+        cell = cells[name]
+        match = SPARE_MODULE.match(name)
+        rows.append([name, cell['master'], f'{cell["x_um"]:.3f}', f'{cell["y_um"]:.3f}', cell['orientation'],
+                     cell['status'], match.group(1) if match else '', match.group(2) if match else ''])
+    return rows
+
+
+def tie_rows(cells, layout, netlist):
+    """One row a REVISION bit, and the faults of the pairs."""
+    rows = []
+    faults = []
+    pairs = tie_pairs(cells)
+    for bit in sorted(pairs):
+        pair = pairs[bit]
+        row = {'bit': str(bit)}
+        wired = []
+        read = []
+        for level in ('high', 'low'):
+            name = pair.get(level)
+            if name is None:
+                faults.append(f'bit {bit} has no {level} tie')
+                row.update({f'{level}_{item}': '' for item in ('instance', 'master', 'x_um', 'y_um', 'orientation')})
+                continue
+            cell = cells[name]
+            if not cell['master'].startswith(TIE_MASTERS[level]):
+                faults.append(f'{name} is a {cell["master"]}')
+            row.update({f'{level}_instance': name, f'{level}_master': cell['master'], f'{level}_x_um': f'{cell["x_um"]:.3f}',
+                        f'{level}_y_um': f'{cell["y_um"]:.3f}', f'{level}_orientation': cell['orientation']})
+            net, loads = layout.get(name, ('', 0))
+            if loads:
+                wired.append((level, net, loads))
+            if name not in netlist:
+                faults.append(f'{name} is not in the netlist')
+            elif netlist[name][1]:
+                read.append(level)
+        for source, levels in (('DEF', [item[0] for item in wired]), ('netlist', read)):
+            if len(levels) != 1:
+                faults.append(f'bit {bit} has {"both ties" if levels else "no tie"} wired in the {source}')
+        if len(wired) == 1 and len(read) == 1 and wired[0][0] != read[0]:
+            faults.append(f'bit {bit} reads the {wired[0][0]} tie in the DEF and the {read[0]} tie in the netlist')
+        if len(wired) == 1:
+            level, net, loads = wired[0]
+            row.update({'value': '1' if level == 'high' else '0', 'wired': level, 'read_net': net, 'loads': str(loads)})
+        else:
+            row.update({'value': '', 'wired': 'both' if wired else 'none',
+                        'read_net': ' '.join(net for _, net, _ in wired), 'loads': str(sum(item[2] for item in wired))})
+        rows.append([row[column] for column in TIE_COLUMNS])
+    bits = sorted(pairs)
+    if bits and bits != list(range(REVISION_BITS)):
+        faults.append(f'bits {", ".join(map(str, bits))}, not 0 to {REVISION_BITS - 1}')
+    return rows, faults
+
+
+def revision_value(rows):
+    if len(rows) != REVISION_BITS or any(row[1] not in ('0', '1') for row in rows):
+        return None
+    return sum(int(row[1]) << int(row[0]) for row in rows)
+
+
+def package_revision(path):
+    match = re.search(r"\bMETAL_REVISION\s*=\s*(\d+)'([hdb])([0-9a-fA-F_]+)", open(path).read())
+    if not match:
+        raise CheckError(f'no METAL_REVISION in {path}')
+    return int(match.group(3).replace('_', ''), {'h': 16, 'd': 10, 'b': 2}[match.group(2)])
+
+
+def read_table(path, columns):
+    with open(path, newline='') as handle:
+        rows = list(csv.reader(handle))
+    if not rows:
+        raise CheckError(f'{os.path.basename(path)} is empty')
+    if rows[0] != columns:
+        raise CheckError(f'{os.path.basename(path)} has columns {",".join(rows[0])[:80]}')
+    return rows[1:]
+
+
+def write_table(path, columns, rows):
+    with open(path, 'w', newline='') as handle:
+        writer = csv.writer(handle, lineterminator='\n')
+        writer.writerow(columns)
+        writer.writerows(rows)
+
+
+def read_cells_and_ties(def_path, netlist_path, lef_paths):
+    directions = read_pin_directions(lef_paths)
+    masters, cells, nets = read_layout_cells(def_path)
+    layout = layout_wiring(masters, cells, nets, directions)
+    instances, leaving = read_netlist_cells(netlist_path)
+    netlist = netlist_wiring(instances, leaving, [name for name in cells if TIE_NAME.search(name)], directions)
+    spare_masters = {name: master for name, (master, _) in instances.items() if name.startswith(SPARE_PREFIX)}
+    return cells, layout, netlist, spare_masters
+
+
+def differences(listed, found, what):
+    missing = [row[0] for row in found if row not in listed]
+    extra = [row[0] for row in listed if row not in found]
+    faults = []
+    if missing:
+        faults.append(f'{len(missing)} rows of the layout missing from {what} (first {missing[0]})')
+    if extra:
+        faults.append(f'{len(extra)} rows of {what} not as laid out (first {extra[0]})')
+    return faults
+
+
 # REPORT
 class Report:
     def __init__(self):
@@ -720,6 +1002,50 @@ def check_rules(path):
     return f'{lines[-1]} ({lines[0]})', ok
 
 
+def check_spare_cells(path, layout):
+    cells, _, _, netlist = layout
+    found = spare_rows(cells)
+    faults = [] if found else [f'no spare cells (no instance named {SPARE_PREFIX}*) in the DEF']
+    laid_out = {row[0]: row[1] for row in found}
+    missing = sorted(name for name in laid_out if name not in netlist)
+    other = sorted(name for name in laid_out if name in netlist and netlist[name] != laid_out[name])
+    extra = sorted(name for name in netlist if name not in laid_out)
+    for names, text in ((missing, 'of the DEF missing from the netlist'), (other, 'with another master in the netlist'),
+                        (extra, 'of the netlist not in the DEF')):
+        if names:
+            faults.append(f'{len(names)} spare cells {text} (first {names[0]})')
+    if os.path.isfile(path):
+        listed = read_table(path, SPARE_COLUMNS)
+        faults += (['empty list'] if not listed else []) + differences(listed, found, 'the list')
+    else:
+        faults.append(f'no {SPARE_FILE}')
+    masters = collections.Counter(row[1] for row in found)
+    fixed = sum(1 for row in found if row[5] == 'FIXED')
+    figure = (f'{len(found)} spare cells in {len({row[6] for row in found})} modules over '
+              f'{len({row[7] for row in found})} areas, {len(masters)} masters, {fixed} fixed, '
+              f'the same {len(laid_out) - len(missing) - len(other)} in the netlist')
+    return ('; '.join(faults) if faults else figure), not faults
+
+
+def check_revision_ties(path, layout, package):
+    cells, layout_nets, netlist_nets, _ = layout
+    found, faults = tie_rows(cells, layout_nets, netlist_nets)
+    if os.path.isfile(path):
+        faults += differences(read_table(path, TIE_COLUMNS), found, 'the table')
+    else:
+        faults.append(f'no {TIE_FILE}')
+    value = revision_value(found)
+    expected = package_revision(package)
+    if value is not None and value != expected:
+        faults.append(f"REVISION 8'h{value:02x} in the layout, METAL_REVISION 8'h{expected:02x} in the RTL")
+    if not found:
+        faults.insert(0, 'no revision tie pairs in the DEF')
+    figure = (f"REVISION 8'h{value:02x} from {len(found)} tie pairs, one tie wired in each, the DEF and netlist "
+              f"agreeing, as METAL_REVISION" if value is not None else '')
+    return ('; '.join(faults[:4]) + (f' and {len(faults) - 4} more' if len(faults) > 4 else '')
+            if faults else figure), not faults
+
+
 # CHECK
 def check(arguments, paths=None):
     """Runs every item; paths maps a file name to a stand-in, for the self-test."""
@@ -787,6 +1113,20 @@ def check(arguments, paths=None):
                      mode, corner, ports, connected, sdc_path, means)
         run_item(report, f'liberty {mode} corners', check_corner_order, mode, arguments.corners, means)
     run_item(report, 'rule report', check_rules, path_of('rule_report.txt'))
+
+    def spares_and_ties():
+        if 'cells' not in state:
+            try:
+                state['cells'] = read_cells_and_ties(path_of(f'{DESIGN}.def'), path_of(f'{DESIGN}.v'), arguments.cell_lef)
+            except (CheckError, OSError, ValueError, KeyError) as error:
+                state['cells'] = error
+        if isinstance(state['cells'], Exception):
+            raise state['cells']
+        return state['cells']
+
+    run_item(report, 'spare cells', lambda: check_spare_cells(path_of(SPARE_FILE), spares_and_ties()))
+    run_item(report, 'revision ties', lambda: check_revision_ties(path_of(TIE_FILE), spares_and_ties(),
+                                                                  arguments.package))
     if budgets:
         report.say('port budgets (ps) by mode and port, as written')
         for line in budgets:
@@ -796,11 +1136,48 @@ def check(arguments, paths=None):
 
 
 def command_check(arguments):
-    report = check(arguments)
+    stand_ins = dict(item.split('=', 1) for item in arguments.stand_in)
+    report = check(arguments, stand_ins)
     if arguments.report:
         with open(arguments.report, 'w') as handle:
             handle.write('\n'.join(report.lines) + '\n')
     return 1 if report.failed else 0
+
+
+# LISTS
+def command_lists(arguments):
+    """Writes the spare cell list and the revision tie table from the hand-off DEF and netlist."""
+    folder = arguments.folder
+    targets = [os.path.join(folder, name) for name in (SPARE_FILE, TIE_FILE)]
+    for target in targets:
+        if os.path.exists(target):
+            os.remove(target)
+    try:
+        cells, layout, netlist, _ = read_cells_and_ties(os.path.join(folder, f'{DESIGN}.def'),
+                                                        os.path.join(folder, f'{DESIGN}.v'), arguments.cell_lef)
+    except (CheckError, OSError) as error:
+        print(f'lists not written: {error}')
+        return 1
+    spares = spare_rows(cells)
+    ties, faults = tie_rows(cells, layout, netlist)
+    if not spares:
+        print(f'lists not written: no spare cells (no instance named {SPARE_PREFIX}*) in {DESIGN}.def')
+    if not ties:
+        print(f'lists not written: no revision tie pairs (u_apb_regs.u_revision.g_bit[i].u_high and u_low) '
+              f'in {DESIGN}.def')
+    if not spares or not ties:
+        return 1
+    write_table(targets[0], SPARE_COLUMNS, spares)
+    write_table(targets[1], TIE_COLUMNS, ties)
+    masters = collections.Counter(row[1] for row in spares)
+    print(f'{SPARE_FILE}: {len(spares)} spare cells in {len({row[6] for row in spares})} modules, '
+          + ', '.join(f'{count} {master}' for master, count in sorted(masters.items())))
+    value = revision_value(ties)
+    print(f'{TIE_FILE}: {len(ties)} bits, ' + (f"REVISION 8'h{value:02x}" if value is not None else 'no value'))
+    # The table is written as found, so that a bad pair can be read there; the view check fails on it.
+    for fault in faults:
+        print(f'revision ties: {fault}')
+    return 0
 
 
 # SELF-TEST
@@ -895,6 +1272,8 @@ DESCRIPTIONS = [
     (f'{DESIGN}_*.sdc', 'constraints of the mode as written by the timer'),
     (f'{DESIGN}_*_*.lib', 'timing model of the mode at the corner'),
     ('rule_report.txt', 'product rules on the routed layout'),
+    (SPARE_FILE, 'spare cells: instance, master, lower left corner (um), orientation, status, module and area'),
+    (TIE_FILE, 'revision tie pairs by bit: the wired tie, its net and the bit value, both ties and their places'),
     ('view_check.txt', 'checks of these views'),
 ]
 
@@ -939,6 +1318,11 @@ def command_manifest(arguments):
     run = os.path.basename(os.path.normpath(arguments.build))
     reserved = next((line for line in check_lines if line.startswith('lef reserved tracks')), '')
     reserved = re.sub(r'^lef reserved tracks\s+|\s+PASS$', '', reserved)
+
+    def figure(item):
+        line = next((line for line in check_lines if line.startswith(item + ' ')), '')
+        return re.sub(rf'^{item}\s+|\s+PASS$', '', line)
+
     rows = []
     for name in files:
         path = os.path.join(folder, name)
@@ -979,6 +1363,9 @@ def command_manifest(arguments):
         '* Each model comes from a session of its own with one corner and one mode loaded.',
         '* Inputs that drive no cell (see view_check.txt) have no arc in any model.',
         f'* The abstract keeps the drawn shapes (bloat factor 0), so the reserved M6 and M7 tracks stay visible: {reserved}.',
+        f'* ``{SPARE_FILE}`` lists every spare cell of the base layers: {figure("spare cells")}.',
+        f'* ``{TIE_FILE}`` gives the REVISION field of the ID register as laid out, one row a bit: '
+        f'{figure("revision ties")}. A metal-only change moves the read wire of a bit to the other tie of its pair.',
         '',
     ]
     with open(arguments.output, 'w') as handle:
@@ -990,17 +1377,22 @@ def command_manifest(arguments):
 def main():
     parser = argparse.ArgumentParser(description='Checks the hand-off views and writes their manifest.')
     commands = parser.add_subparsers(dest='command', required=True)
-    for name in ('check', 'selftest', 'manifest'):
+    for name in ('check', 'selftest', 'manifest', 'lists'):
         command = commands.add_parser(name)
         command.add_argument('folder')
         command.add_argument('--modes', nargs='+', default=['func', 'shift'])
         command.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'])
+        if name in ('check', 'selftest', 'lists'):
+            command.add_argument('--cell-lef', nargs='+', required=True)
         if name in ('check', 'selftest'):
             command.add_argument('--tech-lef', required=True)
             command.add_argument('--interface', default='doc/interface.rst')
             command.add_argument('--floorplan', default='flow/settings/floorplan.tcl')
+            command.add_argument('--package', default='rtl/penticton_pkg.sv')
         if name == 'check':
             command.add_argument('--report')
+            command.add_argument('--stand-in', action='append', default=[], metavar='NAME=PATH',
+                                 help='read PATH in place of the view NAME')
         if name == 'selftest':
             command.add_argument('--work', required=True)
         if name == 'manifest':
@@ -1008,7 +1400,8 @@ def main():
             command.add_argument('--database', required=True)
             command.add_argument('--output', required=True)
     arguments = parser.parse_args()
-    handler = {'check': command_check, 'selftest': command_selftest, 'manifest': command_manifest}
+    handler = {'check': command_check, 'selftest': command_selftest, 'manifest': command_manifest,
+               'lists': command_lists}
     return handler[arguments.command](arguments)
 
 

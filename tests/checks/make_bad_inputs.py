@@ -82,6 +82,48 @@ def scan_unbalanced(source, target):
     Path(target).write_text(text)
 
 
+REVISION_TIE = r"u_apb_regs[./]u_revision[./]g_bit\\?\[0\\?\][./]u_(?:high|low)"
+
+
+def revision_both_wired(source, target):
+    # The idle tie of bit 0 leaves its own net, if it has one, for the read net, so both ties of
+    # the pair drive it.
+    tie = re.compile(rf" \( ({REVISION_TIE}) ([HL]) \)")
+    connection = re.compile(r"\(\s*\S+\s+\S+\s*\)")
+    heads = {}
+    with open(source) as handle:
+        nets = False
+        for number, line in enumerate(handle):
+            if line.startswith("NETS "):
+                nets = True
+            elif nets and line.startswith("    - ") and tie.search(line):
+                heads[number] = line
+    read = [number for number, line in heads.items() if len(connection.findall(line.split(" + ")[0])) > 1]
+    if len(read) != 1:
+        sys.exit(f"cannot make the bad input: revision bit 0 has {len(read)} read nets, not one")
+    wired, pin = tie.search(heads[read[0]]).groups()
+    other = {"high": "low", "low": "high"}
+    level = re.search(r"u_(high|low)$", wired).group(1)
+    idle = f" ( {wired[:-len(level)]}{other[level]} {'L' if pin == 'H' else 'H'} )"
+    with open(source) as reader, open(target, "w") as writer:
+        for number, line in enumerate(reader):
+            if number in heads and number != read[0]:
+                line = line.replace(idle, "", 1)
+            elif number == read[0]:
+                line = re.sub(r"^(\s+- \S+)", lambda match: match.group(1) + idle, line, count=1)
+            writer.write(line)
+
+
+def revision_none_wired(source, target):
+    # Both ties of bit 0 drive nets of their own that nothing reads.
+    text = Path(source).read_text()
+    for level, pin in (("high", "H"), ("low", "L")):
+        name = REVISION_TIE.replace("(?:high|low)", level)
+        text = edit(text, rf"(\\{name}\s+\(\s*\.{pin}\()[^)]*\)", rf"\g<1>revision_open_{level})",
+                    f"the {level} tie of revision bit 0")
+    Path(target).write_text(text)
+
+
 KINDS = {
     "pin": pin_on_wrong_edge,
     "orientation": macro_turned,
@@ -90,6 +132,8 @@ KINDS = {
     "scan-unbalanced": scan_unbalanced,
     "reset": reset_removed,
     "scan-mode": scan_mode_cut,
+    "ties-both": revision_both_wired,
+    "ties-none": revision_none_wired,
 }
 
 if __name__ == "__main__":
