@@ -30,15 +30,16 @@ def macro_turned(source, target):
 
 def scan_input_tied(source, target):
     text = Path(source).read_text()
-    text = edit(text, r"(SDFHx\d_ASAP7_75t_L \S+\s+\((?:[^;]*?)\.SI\()(?!scan_in)[^)]+\)",
-                r"\g<1>1'b0)", "a scan flop fed by another")
+    # Spare flops come first in the netlist and are off the chains, so they are passed over.
+    text = edit(text, r"(SDFHx\d_ASAP7_75t_L (?!spare_)\S+\s+\((?:[^;]*?)\.SI\()(?!scan_in)[^)]+\)",
+                r"\g<1>1'b0)", "a chained scan flop fed by another")
     Path(target).write_text(text)
 
 
 def scan_enable_tied(source, target):
     text = Path(source).read_text()
     middle = len(text) // 2
-    tail = edit(text[middle:], r"(SDFHx\d_ASAP7_75t_L \S+\s+\((?:[^;]*?)\.SE\()[^)]+\)",
+    tail = edit(text[middle:], r"(SDFHx\d_ASAP7_75t_L (?!spare_)\S+\s+\((?:[^;]*?)\.SE\()[^)]+\)",
                 r"\g<1>1'b0)", "a scan flop after the middle of the netlist")
     Path(target).write_text(text[:middle] + tail)
 
