@@ -577,6 +577,7 @@ Test and clock gating
 * The four ``reset_sync`` flops are left out of the chains. In ``scan_mode`` the reset pins assert the resets around them.
 * There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The longest is at most 10% above the shortest, and no
   chain ends on the first stage of a synchronizer.
+* The 232 flops of the spare modules stay off the chains, with their inputs and clock pins tied (section Spare cells).
 * The chains are stitched by location after global placement, so that placement sees short scan wires, and again
   by clock leaf once the tree is built. Leaves are taken along a serpentine of their centres and each leaf's flops
   by a nearest-neighbour walk, so only about one hop in 35 joins flops on different leaves. A hop within a leaf
@@ -624,6 +625,11 @@ frozen RTL.
 The RTL is frozen with this outline. A later RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded in runs/ with that reason.
 
+Release 1.1 changed the frozen RTL once. The base layers of release 1.0 had no spare logic and no field that a
+metal-only change could set, so the low byte of the ID register now comes from eight tie pairs (interface
+specification, section Identification). The change adds 16 tie cells and 22 gates of read logic (85,485 cells
+synthesized, against 85,447), and the outline stays as above.
+
 The macros fill 47% of the core. Clock tree, hold and repair cells add about 5 points of utilization after
 synthesis, and taps and padding are not counted.
 Padding is not counted in the utilization but is planned into the density of the lane region.
@@ -664,6 +670,80 @@ Padding is not counted in the utilization but is planned into the density of the
   share them: each of its 1,024 bits comes from its own register (the GRU gate registers hold the key and value
   words), and the 50 ps hold exceeds the register's clock-to-output of about 28 ps at FF plus the 8 ps
   uncertainty, so every ring write-data pin takes one or two delay cells.
+
+Spare cells
+===========
+
+A metal-only change after tape-out needs gates already in the base layers, close to the logic that it repairs. We
+place 116 spare modules on a grid over every region that holds standard cells. Each module is one row of 16 cells,
+8.046 um wide with its padding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use in an ECO
+   * - ``INVx1``, ``INVx2``
+     - invert a condition or an enable
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - add or remove a term
+   * - ``AO22x1``
+     - the 2:1 mux, with one of the inverters on a select input (the kit has no mux cell)
+   * - ``XOR2x2``
+     - compare or flip a bit
+   * - ``BUFx2``, ``BUFx4``
+     - drive a long wire to a spare or split a load
+   * - 2 ``SDFHx1``
+     - add a state bit, with the design's own scan flop
+   * - ``TIEHIx1``, ``TIELOx1``
+     - the module's own ties
+
+Every input is on one of the module's two ties, every output is open and the flops' clock pins are on the low tie.
+The cells are placed fixed before the timing-driven placement and marked dont_touch, so the spares take no part in
+timing, the clock tree, hold repair or scan stitching. They follow the padding rule like every other cell. An ECO
+takes a spare's input off its tie and wires it to the logic, so no new tie is needed.
+
+Each area below is cut into equal grid cells of at most 20 um each way, with one module at the centre of each. A
+module may stand up to 4 um from its point, to clear taps and halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Areas
+     - Modules
+   * - lane band
+     - the lanes west and east of the sequencer
+     - 32
+   * - score unit
+     - the band west of the lanes
+     - 20
+   * - gate unit
+     - the band east of the lanes
+     - 20
+   * - sequencer
+     - the band between the lane halves, under the corridor
+     - 8
+   * - channels along the macro rows
+     - the corridor, south and north, and the strips beside the K and V macros
+     - 32
+   * - register side
+     - the top of the north corridor, at the APB pins
+     - 4
+
+Every other standard cell then lies within 25 um (Manhattan) of a module of its own area, half a grid cell each way
+plus the shift with some margin. The floorplan check measures it on the placed design. A 25 um wire on M2 to M4 adds
+a few picoseconds at SS, so a spare can join a path that keeps its usual setup margin. The modules hold 235 um2 of
+cells, 1.4% of the standard-cell area after routing. That is within the usual 1% to 2%, enough for about a hundred
+small fixes anywhere on the block, and it raises utilization by 0.3 points.
+
+Spare flops stay off every chain. Full scan still holds, since every functional flop is chained, and the 16 chains
+keep 1,385 to 1,386 flops each. The scan check fails on a spare flop in a chain. A flop taken into use by an ECO is
+clocked from the nearest leaf of the tree and stays unscanned unless the ECO also splices it into the chain at
+that place, which lengthens one chain by one flop and keeps the balance well within 10%.
+
+The eight revision tie pairs (interface specification, section Identification) are fixed as abutting pairs in
+one row next to the gate that reads them, so that a metal change moves the read wire by less than a micron.
 
 Clock tree and the product rules
 ================================
