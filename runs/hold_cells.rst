@@ -157,3 +157,43 @@ the rest stayed within 30 cells of run P. Runs Q and R differ only in the order 
 change comes from the repair's own choices on a slightly different layout. We did not trace it further. The
 cause in the list above, budgets counted from the mean clock arrival, holds for every one of these ports.
 
+
+Input-port class on the layout of release 1.1
+=============================================
+
+The layout with spares, built from commit f31f86e, has 4,635 hold cells, and 783 of them sit behind input ports.
+We split the class at each stage that repairs hold, with the split's script run on the global-route DEF and a copy
+of it that lists every hold cell with its class and driver:
+
+.. code-block:: text
+
+   stage                                  hold cells   behind input ports   ports
+   clock tree and global route                 4,254                  701     231
+   routing, after the hold ECO (2 rounds)      4,635                  783     233
+
+The 82 cells that the routing stage adds are all ``HB1xp67`` (81) and ``HB2xp67`` (1), on 38 ports (57 cells on
+``feat_tdata``, 25 on ``wload_tdata``). We replayed the stage's first ECO round from the global-route database at
+the same thread count and counted the input-port endpoints inside the ECO's 8 ps margin in every scene:
+
+.. code-block:: text
+
+   before the repair          fast: 2 (wload_tdata), shift_fast: 2 (wload_tdata), slow scenes: 0
+   with global-route RC       0 in every scene
+   after the repair           0 in every scene
+
+The repair still put two delay cells ahead of the input buffer of 9 ports in that round. Only one of them,
+``wload_tdata[106]`` at 6.2 ps, was inside the margin. The other eight (``feat_tdata[0]``, ``[14]``, ``[19]``,
+``[40]``, ``[95]``, ``[99]``, ``[122]``, ``[125]``) had 14.9 to 16.2 ps of hold slack at FF before it. After routing,
+no input-port endpoint is inside 12 ps in any scene, and 278 in func (288 in shift) are inside 20 ps, nearly all
+of them on ``feat_tdata`` and ``wload_tdata``.
+
+So the class does not grow with the ports that miss the margin. It grows with the ports that the hold repair
+chooses to pad while it mends other endpoints, and these are ports whose slack lies 6 to 20 ps above zero, where
+the budgets put every feature and weight-load register. Runs Q and R differed in the same two stages (about 107
+cells more by global route and 264 more by the hold ECO in run R), so the step from 557 to 911 cells has the same
+nature. Why the repair pads ports that the timer shows outside its margin was not found: the global-route
+parasitics, which the repair might have used, show none inside it either. The count in the flow's log had taken
+only the first scene of the func mode, which is the slow corner, and now counts each scene.
+
+The class costs 58 um2 (783 cells), 0.3% of the cell area. It stays, because cutting it means a repair
+that does not pad paths outside its margin, or budgets with a minimum input delay, which the top shares.
