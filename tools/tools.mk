@@ -25,6 +25,15 @@ define layout_stage
 	  || { tail -30 $(BUILD)/logs/$(notdir $(basename $(1))).log; exit 1; }
 endef
 
+# A layout session on another build's folder: $(1) is the script, $(2) the folder, $(3) names
+# the log and $(4) holds settings.
+define layout_session
+	mkdir -p $(2)/logs
+	BUILD_DIR=$(2) THREADS=$(THREADS) $(4) \
+	$(LAYOUT_TOOL) -exit $(1) > $(2)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(2)/logs/$(3).log; exit 1; }
+endef
+
 # A picture from a DEF, with no display.
 define picture
 	BUILD_DIR=$(BUILD) THREADS=$(THREADS) PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
