@@ -104,6 +104,7 @@ readme-placement-picture: $(PLACEMENT_PICTURES)
 
 include flow/route.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # CHECKS
 # Measurements that sign-off does not make, on the placed design and on the RTL.
@@ -235,7 +236,7 @@ early: $(BUILD)/placed.def
 CI_FUNCTION := test-model function check-reset
 CI_BUILD := place picture early check-floorplan check-selftest gds views
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
-  check-clock-selftest check-rules check-rules-selftest
+  check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest
 CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
   $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 CI_LOGS := $(BUILD)/ci
@@ -260,7 +261,7 @@ ci:
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 10
 OWN_CHECKS := check-floorplan check-scan check-reset check-scan-reset check-clock check-rules check-read-wires \
-  check-routed hold-split
+  check-routed hold-split eco-trial
 
 .PHONY: signoff
 signoff:
