@@ -239,12 +239,174 @@ because the kit has one set of extraction rules.
    GDS, "the routed layout, with the SRAM macros as empty cells because the kit has no layout for them"
    routed database, the finished layout and its DEF
    rule report, "the trunk layers, reserved tracks and padding of the routed layout"
-   view check, "ports, arcs, pin edges and layers of the views, each item with its result"
+   spare cell list, "every spare cell with its master and place (section Spare cells and metal-only changes)"
+   revision tie table, "each REVISION bit with its two ties, their places and the tie that is wired"
+   view check, "ports, arcs, pin edges and layers of the views, and both lists against the DEF and the netlist"
    manifest, "every file with its size and checksum, the commit and the run"
 
 The written SDC names each port budget's reference register by its clock pin, so the top reads it with the
 routed netlist. Two groups of inputs have no arcs in the views because nothing inside reads them: ``apb_paddr[1:0]``
 and ``apb_pwdata[31:11]``.
+
+Spare cells and metal-only changes
+==================================
+
+The base layers hold 116 spare modules and the eight tie pairs of the ID register's REVISION field, so that a logic
+fix or a new revision can be made in the routing alone. We call such a change an ECO. Here the base layers are M1
+and everything below it, and an ECO may change V1 and the layers above. The router lands its V1 cuts inside the
+cells' M1 pins and draws no M1 of its own, so no ECO needs M1.
+
+The figures in this section come from ``make handoff`` on the layout of release 1.1 (run U).
+
+Spare modules
+-------------
+
+The modules stand on a grid over every area that holds standard cells. Each area is cut into equal grid cells of
+at most 20 um each way, with one module at the centre of each, and a module may stand up to 4 um from its point to
+clear taps and halos. The areas follow the units as placed, and the specification, section Spare cells, puts every
+other standard cell within 25 um (Manhattan) of a module of its own area.
+
+.. csv-table:: Spare modules by area
+   :header: Area, Region, Modules
+
+   ``score``, "the band west of the lanes, under the score unit", 20
+   ``lanes_west``, "the band, west half of the lanes", 16
+   ``sequencer``, "the band between the lane halves, under the corridor", 8
+   ``lanes_east``, "the band, east half of the lanes", 16
+   ``gate``, "the band east of the lanes, under the gate unit", 20
+   ``corridor_south``, the corridor between the south macros, 10
+   ``kv_south``, the strip beside the south K and V macros, 8
+   ``kv_north``, the strip beside the north K and V macros, 8
+   ``corridor_north``, the corridor between the north macros, 6
+   ``registers``, "the top of the north corridor, at the APB pins", 4
+
+A module is one row of 16 cells, named ``spare_<area>_r<row>_c<column>`` by its area and its place in the grid of
+that area, and each cell adds its own suffix to that name (``spare_gate_r01_c02_nand2a``). Its two ties drive the
+nets ``<module>_high`` and ``<module>_low``.
+
+.. csv-table:: Cells of a module, west to east
+   :header: Suffix, Master, Inputs on
+
+   ``tiehi``, ``TIEHIx1_ASAP7_75t_L``, drives ``<module>_high``
+   ``inv1``, ``INVx1_ASAP7_75t_L``, ``<module>_high``
+   ``nand2a``, ``NAND2x1_ASAP7_75t_L``, ``<module>_high``
+   ``nor2a``, ``NOR2x1_ASAP7_75t_L``, ``<module>_high``
+   ``xor2``, ``XOR2x2_ASAP7_75t_L``, ``<module>_high``
+   ``buf2``, ``BUFx2_ASAP7_75t_L``, ``<module>_high``
+   ``aoi22``, ``AOI22x1_ASAP7_75t_L``, ``<module>_high``
+   ``oai22``, ``OAI22x1_ASAP7_75t_L``, ``<module>_high``
+   ``ao22``, ``AO22x1_ASAP7_75t_L``, ``<module>_low``
+   ``flop0``, ``SDFHx1_ASAP7_75t_L``, "``<module>_low``, the clock pin included"
+   ``flop1``, ``SDFHx1_ASAP7_75t_L``, "``<module>_low``, the clock pin included"
+   ``buf4``, ``BUFx4_ASAP7_75t_L``, ``<module>_low``
+   ``inv2``, ``INVx2_ASAP7_75t_L``, ``<module>_low``
+   ``nand2b``, ``NAND2x1_ASAP7_75t_L``, ``<module>_low``
+   ``nor2b``, ``NOR2x1_ASAP7_75t_L``, ``<module>_low``
+   ``tielo``, ``TIELOx1_ASAP7_75t_L``, drives ``<module>_low``
+
+Every output is open. The cells and their tie nets are fixed and dont_touch, so no repair, tree or scan step
+touches them, and the spare flops stay off the scan chains. The kit has no 2:1 mux, so an ECO builds one from the
+``ao22`` and an inverter on one select input (the specification, section Spare cells).
+
+The hand-off folder lists all 1,856 spare cells in ``spare_cells.csv``, one row a cell, as the hand-off DEF places
+them. The view check reads the list against the DEF and the netlist, and fails on a missing, extra or moved row and
+on a spare cell that the netlist lacks or holds with another master.
+
+.. csv-table:: Columns of spare_cells.csv
+   :header: Column, Contents
+
+   ``instance``, the cell's name
+   ``master``, its library cell
+   ``x_um``, "lower left corner in um from the die origin, as in the DEF"
+   ``y_um``, the same in y
+   ``orientation``, "``N`` or ``FS``, by its row"
+   ``status``, ``FIXED`` for every spare
+   ``module``, the module's name
+   ``area``, the area of the grid
+
+Revision field
+--------------
+
+Each bit ``i`` of REVISION has a pair of tie cells, ``u_apb_regs.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
+``u_apb_regs.u_revision.g_bit[i].u_low`` (``TIELOx1``). The pair abuts in one row of the register area, within
+10 um of the gate that reads the bit. Only one tie of each pair drives the read net of its bit, and the other
+drives a net of its own with no load. Release 1.1 wires the high ties of bits 0 and 4 and the low ties of the
+other six, so REVISION reads 0x11 and the ID register (offset 0x000) reads 0x4E534511.
+
+A metal change of one bit moves the loads of its read net from the wired tie to the other tie of its pair. Both
+ties keep their place, and the move spans less than a micron. From 0x11 to 0x12, for example, bit 0 goes from its
+high tie to its low tie and bit 1 the other way.
+
+The hand-off folder gives the field in ``revision_ties.csv``, one row a bit. The view check reads it against the
+DEF and the netlist, and fails when a pair lacks a tie, a tie has another master, both or neither tie of a pair is
+wired, the DEF and the netlist wire different ties, or the value differs from ``METAL_REVISION`` of the RTL
+package.
+
+.. csv-table:: Columns of revision_ties.csv
+   :header: Column, Contents
+
+   ``bit``, 0 to 7
+   ``value``, the bit as wired
+   ``wired``, ``high`` or ``low``
+   ``read_net``, the net of the wired tie
+   ``loads``, the input pins and ports on that net
+   ``high_instance`` and ``low_instance``, the two ties
+   ``high_master`` and ``low_master``, their library cells
+   "``high_x_um``, ``high_y_um``, ``low_x_um``, ``low_y_um``", "lower left corners in um, as in the DEF"
+   ``high_orientation`` and ``low_orientation``, their orientations
+
+Making a metal-only change
+--------------------------
+
+Each ECO has a folder of its own under ``eco/``:
+
+.. csv-table:: ECO folder
+   :header: File, Contents
+
+   ``rtl.patch``, "the change to the RTL, as a patch on ``rtl/``"
+   ``edits.tcl``, "the layout edits, each a ``move_pin`` or ``move_loads`` on pins of cells in the base"
+   ``README.rst``, what the ECO changes and why
+   ``base.sha256``, "SHA-256 of the base GDS (optional, else ``ECO_BASE_SHA256`` on the command line)"
+
+``move_pin PIN OTHER`` puts one pin on the net of another pin, and ``move_loads PIN OTHER`` puts every load of the
+net on the first pin on the net of the second. The edits may only reconnect pins. They may not add, remove, move
+or resize a cell, which is why a fix must draw on the spares. A spare input comes off its tie this way, and a spare
+output is joined to the loads it is to drive.
+
+``make eco ECO=eco/NAME BASE=<base build>`` makes the change in ``<build>/eco/NAME``, starting over there on every
+run, and ``BASE`` is the build itself unless given. The steps below run in this order, and each stops the stage
+when it fails.
+
+.. csv-table:: Steps of make eco
+   :header: Step, Check
+
+   base, "the base GDS has the expected checksum, else the base is refused before anything is written"
+   RTL, "``rtl.patch`` applies to a copy of ``rtl/`` with no fuzz"
+   edits, "``edits.tcl`` runs on the base database, and the nets whose pins changed are listed"
+   placement, "every instance keeps its master, place and orientation, and no top-level pin changes"
+   route, "only the changed nets are routed, every other net is held as it is, and the router's rule check is clean"
+   base check, "instances as above, every net outside the changed list written as in the base DEF, and every GDS layer below V1 equal to the base's by XOR"
+   timing, "one session a corner (SS, TT and FF) with both modes, on the ECO's own parasitics, and no negative setup or hold slack"
+   equivalence, "the ECO's netlist against the patched RTL, with a synthesis of the patched RTL as hints only"
+   views, "the Liberty views at each corner, and a summary of every step"
+
+The ECO's folder then holds ``final/penticton.def``, ``.v``, ``.spef`` and ``.gds``, a Liberty view for each corner
+and ``reports/eco_summary.txt``. The summary gives the base checksum, the changed nets, the base check, the timing
+lines of each corner and mode, and the verdict of the equivalence check.
+
+``eco/trial_revision`` raises REVISION from 0x11 to 0x12 with the two moves above, and CI runs it on its own layout
+with ``make eco-trial``, and ``make signoff`` runs it on the release layout. ``make eco-selftest`` shows the stage
+failing on bad input, each at its own line: a base with another checksum, an edit that moves a cell, an M1 shape
+on a changed net, and a register put behind a spare buffer 220 um away, which fails setup at SS.
+
+The trial changes 4 nets and reroutes only those. Its base check reads 0 shapes of difference on the 17 frozen
+layers, no instance moved and 0 of the other 109,727 nets rewired, and its timing equals the base's at every corner.
+Equivalence and every other step together take under 4 minutes on 4 threads.
+
+A real fix takes more than the trial. The ECO's author picks the spares by name from ``spare_cells.csv``, near the
+logic to be changed, since the stage does not choose them. A spare flop taken into use needs its clock pin on the
+nearest leaf of the tree, which changes that leaf's load and skew, so the clock report should be read again. The
+stage checks no antenna rule of its own, and the kit's technology LEF has none.
 
 Figures that rest on the SRAM views
 ===================================
