@@ -90,7 +90,13 @@ def main():
     if round(layout.dbu, 9) != database_unit:
         sys.exit(f"the merged layout has a unit of {layout.dbu} um, not {database_unit}")
     die = top.dbbox()
-    layout.write(args.gds_out)
+
+    # The file carries no time stamps, so that the same DEF always streams to the same bytes and
+    # a rebuilt base keeps the checksum of the release.
+    save = kdb.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.gds_out, save)
     print(f"{args.gds_out}: {die.width():.3f} x {die.height():.3f} um")
     print(f"{args.gds_out}: top cell {top.name}, {len(shells)} cell masters, {count} mapped layers")
 
