@@ -399,9 +399,10 @@ with ``make eco-trial``, and ``make signoff`` runs it on the release layout. ``m
 failing on bad input, each at its own line: a base with another checksum, an edit that moves a cell, an M1 shape
 on a changed net, and a register put behind a spare buffer 220 um away, which fails setup at SS.
 
-The trial changes 4 nets and reroutes only those. Its base check reads 0 shapes of difference on the 17 frozen
-layers, no instance moved and 0 of the other 109,727 nets rewired, and its timing equals the base's at every corner.
-Equivalence and every other step together take under 4 minutes on 4 threads.
+On the layout of release 1.1 (run V) the trial changes 4 nets and reroutes only those. Its base check reads 0
+shapes of difference on the 17 frozen layers, no instance moved and 0 of the other 109,857 nets rewired, the proof
+passes, and the worst slack is +41.3 ps setup at SS and +11.5 ps hold at FF, in func and shift alike. The whole
+stage takes about 4 minutes on 4 threads.
 
 A real fix takes more than the trial. The ECO's author picks the spares by name from ``spare_cells.csv``, near the
 logic to be changed, since the stage does not choose them. A spare flop taken into use needs its clock pin on the
