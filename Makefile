@@ -257,7 +257,8 @@ ci:
 # SIGN-OFF
 # From a clean checkout: the level from synthesis to GDS and views, the own scripts on that layout,
 # then the whole sign-off run. One line a script and the verdict; any failure fails the target.
-# Outside CI: about two hours and 36 GB.
+# Outside CI: 33 minutes on the 15-core, 47 GB machine for release 1.1, with the sign-off run at up to
+# 36 GB (record Release 1.1).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 10
 OWN_CHECKS := check-floorplan check-scan check-reset check-scan-reset check-clock check-rules check-read-wires \
