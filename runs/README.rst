@@ -165,6 +165,33 @@ includes the 16 macros.
      - 0
      - 85,463 synthesized, 4,669 hold cells
      - 66%
+   * - T (commit 67f8c14, ``make signoff`` from a clean checkout; spares and revision field)
+     - detailed route, GDS, whole sign-off (FAIL, slew at 13 pins), own scripts (FAIL, clock report)
+     - +38.5 (sign-off +47.0)
+     - 0
+     - +8.7 (sign-off +9.5)
+     - none on real tracks
+     - 0
+     - 85,485 synthesized, 4,606 hold cells
+     - 66%
+   * - U (commit 11dc2d7, ``make signoff`` from a clean checkout)
+     - detailed route, GDS, whole sign-off (PASS), own scripts and ECO trial (PASS)
+     - +41.3 (sign-off +45.1)
+     - 0
+     - +8.6 (sign-off +10.4)
+     - none on real tracks
+     - 0
+     - 85,485 synthesized, 4,635 hold cells
+     - 66%
+   * - V (commit 7fedf1e, ``make signoff`` from a clean checkout; release 1.1)
+     - detailed route, GDS, whole sign-off (PASS), own scripts and ECO trial (PASS)
+     - +41.3 (sign-off +45.1)
+     - 0
+     - +8.6 (sign-off +10.4)
+     - none on real tracks
+     - 0
+     - 85,485 synthesized, 4,635 hold cells
+     - 66%
 
 Records of the runs that decided something:
 
@@ -177,3 +204,5 @@ Records of the runs that decided something:
 * `Hold cells and hold margin <hold_cells.rst>`_
 * `CI times <ci_times.rst>`_
 * `Release 1.0: make signoff, hand-off and the release run <release.rst>`_
+* `Release 1.1: spares, revision field, ECO stage and the release run <release_1_1.rst>`_
+* `Spare cells on the layout: the clock report, the scan_en tree and the GDS checksum <spares_layout.rst>`_
