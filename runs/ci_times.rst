@@ -101,3 +101,31 @@ so they are not broken down here.
 A last clean run at commit e9a1f24, the release commit's documents included, passed every step in 17 min 1 s.
 It shared the machine with a 12-core DRC run for most of that time, so its step times are not used above.
 
+
+Release 1.1
+===========
+
+CI now also runs the clock report's spare-flop bad input, the ECO trial and the ECO stage's four bad inputs. A
+clean clone of commit a132ab1, run with ``.ci/run`` and an empty HOME, passed every step in 20 min 51 s. A
+``make check-routed-selftest`` on another build shared the machine with it throughout, on 2 threads.
+
+.. code-block:: text
+
+   place                        PASS    39 s
+   early                        PASS   154 s
+   check-selftest               PASS   178 s
+   gds                          PASS   286 s
+   views                        PASS    61 s
+   7 passed, 0 failed, 742 s
+   check-routed                 PASS   158 s
+   equiv-selftest               PASS   175 s
+   check-clock-selftest         PASS   149 s
+   eco-trial                    PASS   290 s
+   eco-selftest                 PASS   322 s
+   12 passed, 0 failed, 509 s
+   function                     PASS   319 s
+   function lane exit 0, build exit 0, checks exit 0
+
+The ECO steps start once the equivalence and clock checks have freed their places, and they set the end of the
+checks lane. The layout CI built gave the release's GDS checksum, 411947957f1a...821fa, so CI's trial ran on the
+same bytes as the release's. The aim of 30 minutes still holds.

@@ -79,8 +79,8 @@ The trial raises REVISION from 0x11 to 0x12 on the release build (``make eco-tri
 The instance count includes the fill cells. The frozen layers are the front-end layers and M1: the router lands
 its V1 cuts inside the cells' M1 pins and draws no M1 of its own. ``make eco-selftest`` fails each of its four bad
 inputs at its own line (a wrong checksum before anything is written, a moved cell before routing, an M1 shape on
-a changed net at the frozen-layer line, a register behind a far spare at the setup line), 4 of 4 on a copy of the
-layout of commit 67f8c14; CI runs it on its own layout.
+a changed net at the frozen-layer line, a register behind a far spare at the setup line). It passed 4 of 4 in CI
+at commit a132ab1, on a layout with the release's GDS checksum (record CI times).
 
 Figures
 =======
@@ -170,6 +170,8 @@ What was not run
 ================
 
 * The DRC deck ran on the default draw of 182 of the die's 910 windows. Other draws were not run on 1.1.
-* ``make check-routed-selftest`` (the clock report and routed check on bad inputs) was not run on 1.1.
+* ``make check-routed-selftest`` ran after the release run on a build whose DEF equals run V's byte for byte. Its
+  first run marked the three good clock reports wrong, because the self-test did not know the report's new line
+  for the spare flops. With that line added it passed 25 of 25.
 * The four mutant survivors listed in the notes in tests/cases/mutants are neither killed nor proved equal. The
   mutants check passed (96.7% of all mutants and 85% of the control mutants killed).

@@ -73,6 +73,7 @@ agrees() {
         $NF != "PASS" && $NF != "FAIL" { next }
         /could not be measured/ { print "not measured: " substr($0, 1, 80); bad++; next }
         /^clk sinks / { expect(number("[0-9]+ untimed") == 0 && number("[0-9]+ on both") == 0); next }
+        /^spare flops / { expect(index($0, " elsewhere ") == 0); next }
         /^clk insertion / { expect(number("to -?[0-9.]+ ps") <= number("limit [0-9]+ ps")); next }
         /^clk skew / { expect(number("^clk skew +[0-9.]+") + 0 <= number("limit [0-9]+ ps")); next }
         /^router drc / { expect(number("[0-9]+ markers") == 0); next }
