@@ -83,7 +83,8 @@
       "+test=enable_clear",
       "+test=large_bias",
       "+test=ring_reset",
-      "+test=scan"
+      "+test=scan",
+      "+test=idle_wake"
     ]
   },
   "spec": "doc/specification.rst",

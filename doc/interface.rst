@@ -502,7 +502,10 @@ After either reset
 ------------------
 
 The register side resends ENABLE and WLOAD_ADDR once it sees both domains out of reset. An APB access in the first
-``pclk`` cycle after the reset is served normally. A core-bound write made then waits for the resend and is applied
+``pclk`` cycle after the reset is served normally. For ``presetn`` this is the end of the register side's
+synchronized reset, 2 to 3 ``pclk`` cycles after the pin rises. An access whose setup phase falls on the first or
+second ``pclk`` edge after the pin rises is held until then, and takes up to 2 wait states more than section Access
+timing gives. A core-bound write made then waits for the resend and is applied
 after it, so its value wins. A stream beat offered in the first ``clk`` cycle after release waits for the resend.
 
 Scan

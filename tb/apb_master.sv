@@ -19,6 +19,12 @@ module apb_master (
   int      checks = 0;
   realtime setup_time = 0;              // setup phase edge of the last transfer
   realtime done_time = 0;               // completing edge of the last transfer
+  int      wait_states = 0;             // access-phase edges with pready low, last transfer
+  bit      last_write = 0;
+  logic [11:0] last_address = '0;
+  bit      last_slverr = 0;
+  bit      last_completed = 0;
+  event    transfer_done;
 
   // One request at a time, served by the process below so that each call site stays small.
   bit          request_write = 0;
@@ -52,6 +58,7 @@ module apb_master (
     completed = 0;
     slverr = 0;
     rdata = '0;
+    waited = 0;
     psel = 1;
     penable = 0;
     pwrite = write;
@@ -62,7 +69,6 @@ module apb_master (
     if (presetn === 1'b1) begin
       #1;
       penable = 1;
-      waited = 0;
       forever begin
         @(posedge pclk);
         if (presetn !== 1'b1) break;
@@ -77,6 +83,12 @@ module apb_master (
       end
     end
     done_time = $realtime;
+    wait_states = waited;
+    last_write = write;
+    last_address = address;
+    last_slverr = slverr;
+    last_completed = completed;
+    -> transfer_done;
     #1;
     psel = 0;
     penable = 0;

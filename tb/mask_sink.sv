@@ -28,6 +28,8 @@ module mask_sink (
   realtime max_interval = 0;            // between consecutive tlast beats while measuring
   bit      measuring = 0;
   int      intervals = 0;
+  realtime valid_rise_time = 0;         // edge at which tvalid last rose
+  bit      valid_before = 0;
 
   logic         held_valid = 0;
   logic [128:0] held_beat;
@@ -64,6 +66,8 @@ module mask_sink (
     beat_t entry;
     cycle++;
     reset_edges = (rst_n === 1'b1) ? reset_edges + 1 : 0;
+    if (tvalid === 1'b1 && !valid_before) valid_rise_time = $realtime;
+    valid_before = (tvalid === 1'b1);
 
     // AXI: a valid beat stays valid and stable until it is taken
     if (held_valid && reset_edges > 4) begin

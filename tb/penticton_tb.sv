@@ -14,9 +14,9 @@ module penticton_tb;
   localparam logic [11:0] FRAME_CYCLES_ADDR = 12'h020;
 
   // ID FIELDS
-  localparam logic [23:0] ID_DEVICE         = 24'h4E5345;
-  localparam logic [7:0]  ID_REVISION       = 8'h11;       // set in metal, changed by every metal-only release
-  localparam logic [31:0] ID_VALUE          = {ID_DEVICE, ID_REVISION};
+  // Taken from the design's package, so a new base or metal revision needs no edit here. The
+  // REVISION bits still come from the tie pairs, and a pair wired to the wrong tie reads apart.
+  localparam logic [31:0] ID_VALUE          = {penticton_pkg::DEVICE_ID, penticton_pkg::METAL_REVISION};
 
   localparam int ST_ENABLED        = 0;
   localparam int ST_FRAME_BUSY     = 1;
@@ -281,6 +281,54 @@ module penticton_tb;
     end
   end
 
+  // WAIT STATES
+  // While set, every completed transfer is held to its bound in the access timing table. A
+  // transfer answered with pslverr is local, whatever its offset. The register side leaves its
+  // reset up to 3 pclk edges after presetn rises, so a transfer whose setup phase is on edge k
+  // of those may take 3 - k more wait states.
+  bit waits_checked = 0;
+  int local_waits_least = 1000;
+  int local_waits_most = 0;
+  int local_accesses = 0;
+  int crossing_waits_least = 1000;
+  int crossing_waits_most = 0;
+  int crossing_accesses = 0;
+
+  function automatic bit crossing_access(input bit write, input logic [11:0] address);
+    logic [11:0] offset;
+    offset = {address[11:2], 2'b00};
+    if (write) return offset == CTRL_ADDR || offset == COMMAND_ADDR || offset == WLOAD_ADDR_ADDR;
+    return offset == STATUS_ADDR || offset == FRAME_COUNT_ADDR || offset == WLOAD_WORDS_ADDR ||
+           offset == FRAME_CYCLES_ADDR;
+  endfunction
+
+  always @(u_apb.transfer_done) begin
+    int waits;
+    int setup_edge;
+    int extra;
+    waits = u_apb.wait_states;
+    setup_edge = $rtoi((u_apb.setup_time - apb_release_time) / pclk_period) + 1;
+    extra = (setup_edge >= 1 && setup_edge < 3) ? 3 - setup_edge : 0;
+    if (waits_checked && u_apb.last_completed) begin
+      checks++;
+      if (!u_apb.last_slverr && crossing_access(u_apb.last_write, u_apb.last_address)) begin
+        crossing_accesses++;
+        if (waits < crossing_waits_least) crossing_waits_least = waits;
+        if (waits > crossing_waits_most) crossing_waits_most = waits;
+        if (waits < 1 || waits > 8 + extra)
+          fail($sformatf("%s of 0x%03h took %0d wait states, 1 to %0d allowed", u_apb.last_write ? "write" : "read",
+                         u_apb.last_address, waits, 8 + extra));
+      end else begin
+        local_accesses++;
+        if (waits < local_waits_least) local_waits_least = waits;
+        if (waits > local_waits_most) local_waits_most = waits;
+        if (waits < 1 || waits > 1 + extra)
+          fail($sformatf("%s of 0x%03h took %0d wait states, %s expected", u_apb.last_write ? "write" : "read",
+                         u_apb.last_address, waits, extra == 0 ? "1" : $sformatf("1 to %0d", 1 + extra)));
+      end
+    end
+  end
+
   // VECTORS
   function automatic int count_lines(input string path);
     int handle;
@@ -343,6 +391,16 @@ module penticton_tb;
   int play_first = 0;
   int play_last = 0;
   bit play_use_reset = 0;
+
+  // Idle stretches and frame times of the idle run
+  int last_idle = 0;
+  int idle_stretches = 0;
+  longint idle_total = 0;
+  int idle_least = 0;
+  int idle_most = 0;
+  int frames_timed = 0;
+  int interval_most = 0;
+  int last_interval = 0;
 
   class steps;
 
@@ -567,6 +625,277 @@ module penticton_tb;
       expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, frames - last_zero, "frames since reset");
       expect_reg(STATUS_ADDR, 32'h7FFF, ((frames - last_zero > 64) ? 64 : frames - last_zero) << 8 | 1, "status at end");
       expect_errors(0, "after ring test");
+    endtask
+
+    // TEST: IDLE AND WAKE
+    // The streams and APB stay quiet for a stretch before every event, with both clocks running.
+    // The readies and mask_tvalid must hold the levels that the state calls for throughout.
+    static task automatic idle(input int cycles, input bit feat_ready, input bit mask_valid, input string what);
+      longint feat_taken;
+      longint wload_taken;
+      longint mask_taken;
+      int faults;
+      string first_fault;
+      check(u_feat.queued() == 0 && u_wload.queued() == 0 && apb_psel === 1'b0,
+            {what, ": traffic at the start of the idle stretch"});
+      feat_taken = u_feat.accepted;
+      wload_taken = u_wload.accepted;
+      mask_taken = u_mask.beats;
+      faults = 0;
+      first_fault = "";
+      repeat (cycles) begin
+        @(posedge clk);
+        monitor_checks++;
+        if (feat_tready !== feat_ready || wload_tready !== 1'b1 || mask_tvalid !== mask_valid ||
+            apb_psel !== 1'b0) begin
+          if (faults == 0)
+            first_fault = $sformatf("cycle %0d: feat_tready %b wload_tready %b mask_tvalid %b psel %b", cycle,
+                                    feat_tready, wload_tready, mask_tvalid, apb_psel);
+          faults++;
+        end
+      end
+      check(faults == 0, $sformatf("%s: %0d idle cycles left the expected levels, first at %s", what, faults,
+                                   first_fault));
+      check(u_feat.accepted == feat_taken && u_wload.accepted == wload_taken && u_mask.beats == mask_taken,
+            {what, ": a beat moved while idle"});
+      last_idle = cycles;
+      if (idle_stretches == 0 || cycles < idle_least) idle_least = cycles;
+      if (cycles > idle_most) idle_most = cycles;
+      idle_stretches++;
+      idle_total += cycles;
+    endtask
+
+    static function automatic void wake(input string what, input string result);
+      $display("WAKE %s: %0d idle cycles, %s", what, last_idle, result);
+    endfunction
+
+    static function automatic string waits();
+      return $sformatf("%0d wait states", u_apb.wait_states);
+    endfunction
+
+    static function automatic void record_interval(input int interval, input string from, input string what);
+      frames_timed++;
+      last_interval = interval;
+      if (interval > interval_most) interval_most = interval;
+      check(interval <= FRAME_LIMIT, $sformatf("%s: last mask beat %0d cycles after %s, at most %0d allowed", what,
+                                               interval, from, FRAME_LIMIT));
+      $display("FRAME %s: last mask beat %0d cycles after %s", what, interval, from);
+    endfunction
+
+    static task automatic timed_frame(input int frame, input string what);
+      realtime feature_end;
+      offer_frame(WORKLOAD, frame);
+      wait_source_empty(0, what);
+      feature_end = u_feat.last_accept_time;
+      wait_masks(what);
+      record_interval($rtoi((u_mask.last_frame_time - feature_end) / clk_period + 0.5), "the last feature beat", what);
+    endtask
+
+    // Streams a packet and requires every beat to be taken in consecutive cycles.
+    static task automatic full_rate_packet(input int first_pair, input int count, input bit garbage, input string what);
+      int span;
+      u_wload.mark();
+      push_pairs(WORKLOAD, first_pair, count, garbage);
+      wait_source_empty(1, what, 4 * count + 200);
+      span = $rtoi((u_wload.last_accept_time - u_wload.first_accept_time) / clk_period + 0.5);
+      check(span == 4 * count - 1, $sformatf("%s: %0d beats took %0d cycles", what, 4 * count, span + 1));
+    endtask
+
+    // Reads ERRORS until the bits show, which must happen by the twelfth pclk cycle after the
+    // event, and returns the pclk cycles from the event to the sampling edge of that read.
+    static task automatic wait_error_bits(input logic [3:0] bits, input realtime event_time, input string what,
+                                          output int latency);
+      logic [31:0] data;
+      latency = -1;
+      forever begin
+        reg_read(ERRORS_ADDR, data);
+        if (data === {28'd0, bits}) begin
+          latency = $rtoi($ceil((u_apb.setup_time + pclk_period - event_time) / pclk_period));
+          break;
+        end
+        if (data !== 0 || u_apb.setup_time + pclk_period > event_time + 12 * pclk_period + 5 * clk_period) begin
+          fail($sformatf("%s: ERRORS reads %h %0.1f ns after the event, %h expected", what, data,
+                         u_apb.setup_time - event_time, bits));
+          break;
+        end
+      end
+    endtask
+
+    static task automatic error_event(input logic [3:0] bits, input realtime event_time, input string what);
+      int latency;
+      string cleared;
+      wait_error_bits(bits, event_time, what, latency);
+      reg_write(ERRORS_ADDR, bits);
+      cleared = waits();
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, {what, ": ERRORS read right after the clear"});
+      wake(what, $sformatf("ERRORS %h read by pclk cycle %0d after the event, cleared with %s, read back %h",
+                           bits, latency, cleared, u_apb.result));
+    endtask
+
+    static task automatic test_idle_wake();
+      logic [31:0] data;
+      realtime feature_end;
+      realtime release_time;
+      longint beats;
+      int interval;
+      waits_checked = 1;
+
+      // configuration and a first frame
+      start_case(WORKLOAD);
+      timed_frame(0, "first frame");
+
+      // feature frame
+      idle(10000, 1, 0, "before a frame");
+      timed_frame(1, "frame after idle");
+      wake("feature frame", $sformatf("last mask beat %0d cycles after the last feature beat", last_interval));
+
+      // CTRL write
+      idle(6000, 1, 0, "before a CTRL write");
+      reg_write(CTRL_ADDR, 0);
+      wake("CTRL write", waits());
+      expect_reg(STATUS_ADDR, 32'h7FFF, 2 << 8, "STATUS right after ENABLE was cleared");
+      check(feat_tready === 1'b0, "feat_tready high after ENABLE was cleared");
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after the write");
+
+      // weight load: spoiled pairs, then the image's own, which the next frame uses
+      idle(6000, 0, 0, "before a weight load");
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      wake("weight load", {"WLOAD_ADDR write with ", waits()});
+      expect_reg(STATUS_ADDR, 32'h7FFF, 2 << 8 | 1 << ST_LOAD_ARMED, "armed after idle");
+      full_rate_packet(640, 16, 1, "spoiling packet");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFFF_FFFF, 16, "words of the spoiling packet");
+      expect_reg(STATUS_ADDR, 32'h7FFF, 2 << 8, "arming cleared by the spoiling packet");
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      full_rate_packet(640, 16, 0, "restoring packet");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFFF_FFFF, 16, "words of the restoring packet");
+      expect_reg(STATUS_ADDR, 32'h7FFF, 2 << 8, "arming cleared by the restoring packet");
+      expect_errors(0, "loads after idle");
+      reg_write(CTRL_ADDR, 1);
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1 | 2 << 8, "enabled after the loads");
+      timed_frame(2, "frame on the restored pairs");
+
+      // COMMAND.CLEAR_STATE
+      idle(6000, 1, 0, "before CLEAR_STATE");
+      reg_write(COMMAND_ADDR, 1);
+      wake("CLEAR_STATE write", waits());
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1, "STATUS right after CLEAR_STATE");
+      timed_frame(0, "first frame after the clear");
+
+      // WLOAD_ADDR write while enabled: it arms a load
+      idle(6000, 1, 0, "before a WLOAD_ADDR write");
+      reg_write(WLOAD_ADDR_ADDR, 640);
+      wake("WLOAD_ADDR write", waits());
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1 | 1 << ST_LOAD_ARMED | 1 << 8, "armed while enabled");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 640, "WLOAD_ADDR after the write");
+
+      // status reads
+      idle(4000, 1, 0, "before a STATUS read");
+      expect_reg(STATUS_ADDR, 32'hFFFF_FFFF, 1 | 1 << ST_LOAD_ARMED | 1 << 8, "STATUS after idle");
+      wake("STATUS read", $sformatf("%s, %h", waits(), u_apb.result));
+      idle(4000, 1, 0, "before a FRAME_COUNT read");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 4, "FRAME_COUNT after idle");
+      wake("FRAME_COUNT read", $sformatf("%s, %0d", waits(), u_apb.result));
+      idle(4000, 1, 0, "before a WLOAD_WORDS read");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFFF_FFFF, 16, "WLOAD_WORDS after idle");
+      wake("WLOAD_WORDS read", $sformatf("%s, %0d", waits(), u_apb.result));
+      idle(4000, 1, 0, "before a FRAME_CYCLES read");
+      reg_read(FRAME_CYCLES_ADDR, data);
+      wake("FRAME_CYCLES read", $sformatf("%s, %0d", waits(), data));
+      check(data >= 1536 && data + 15 <= last_interval,
+            $sformatf("FRAME_CYCLES %0d outside 1536 to %0d, the last frame's interval less 15", data, last_interval));
+
+      // ERRORS from a feature frame with tlast on beat 2; the frame after it is unchanged
+      idle(6000, 1, 0, "before a short feature frame");
+      for (int beat = 0; beat < 3; beat++) u_feat.push(feature_beat(WORKLOAD, 1, beat), beat == 2);
+      wait_source_empty(0, "short feature frame");
+      error_event(ERR_FEAT_FRAME, u_feat.last_accept_time, "short feature frame");
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1 | 1 << ST_LOAD_ARMED | 1 << 8, "no frame from the short one");
+      timed_frame(1, "frame after the short one");
+
+      // ERRORS from a packet offered while enabled, decided at its first beat; the packet keeps
+      // the arming and writes nothing
+      idle(6000, 1, 0, "before a dropped packet");
+      full_rate_packet(640, 16, 1, "packet while enabled");
+      error_event(ERR_WLOAD_DROPPED, u_wload.first_accept_time, "dropped packet");
+      expect_reg(STATUS_ADDR, 32'h7FFF, 1 | 1 << ST_LOAD_ARMED | 2 << 8, "arming kept by the dropped packet");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFFF_FFFF, 16, "words after the dropped packet");
+      timed_frame(2, "frame after the dropped packet");
+
+      // rst_n for the minimum length; the resend restores ENABLE without arming
+      idle(10000, 1, 0, "before rst_n");
+      core_reset_pulse();
+      wait_config("rst_n after idle");
+      wake("rst_n", $sformatf("%0d ns low, control values resent by %0.1f ns after the release", RESET_NS,
+                              u_apb.done_time - core_release_time));
+      expect_reg(STATUS_ADDR, 32'hFFFF_FFFF, 1, "STATUS after rst_n");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 0, "FRAME_COUNT after rst_n");
+      expect_reg(WLOAD_WORDS_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_WORDS after rst_n");
+      expect_reg(FRAME_CYCLES_ADDR, 32'hFFFF_FFFF, 0, "FRAME_CYCLES after rst_n");
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 1, "CTRL kept by rst_n");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 640, "WLOAD_ADDR kept by rst_n");
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after rst_n");
+      check(feat_tready === 1'b1 && wload_tready === 1'b1 && mask_tvalid === 1'b0,
+            $sformatf("ports after rst_n: feat_tready %b wload_tready %b mask_tvalid %b", feat_tready, wload_tready,
+                      mask_tvalid));
+      timed_frame(0, "first frame after rst_n");
+
+      // presetn for the minimum length; the core keeps its state, ENABLE returns by a write
+      idle(10000, 1, 0, "before presetn");
+      apb_reset_pulse();
+      reg_read(ID_ADDR, data);
+      check(data === ID_VALUE, $sformatf("ID read in the first cycle after presetn returns DEVICE %h REVISION %h",
+                                         data[31:8], data[7:0]));
+      $display("ID read with its setup phase %0.1f ns after presetn rose: %s", u_apb.setup_time - apb_release_time,
+               waits());
+      expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after presetn");
+      expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR after presetn");
+      expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after presetn");
+      wait_config("presetn after idle");
+      wake("presetn", $sformatf("%0d ns low, control values resent by %0.1f ns after the release", RESET_NS,
+                                u_apb.done_time - apb_release_time));
+      expect_reg(STATUS_ADDR, 32'hFFFF_FFFF, 1 << 8, "STATUS after presetn");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 1, "FRAME_COUNT kept by presetn");
+      reg_read(FRAME_CYCLES_ADDR, data);
+      check(data >= 1536 && data + 15 <= last_interval, $sformatf("FRAME_CYCLES %0d after presetn", data));
+      check(feat_tready === 1'b0, "feat_tready high after presetn with ENABLE 0");
+      reg_write(CTRL_ADDR, 1);
+      timed_frame(1, "frame after presetn");
+
+      // a frame offered while the last mask is unread waits before its output projection
+      u_mask.ready_percent = 0;
+      offer_frame(WORKLOAD, 2);
+      wait_source_empty(0, "frame with its mask held");
+      feature_end = u_feat.last_accept_time;
+      wait_status_bits(32'hFF, 1 | 1 << ST_MASK_PENDING, "mask of frame 2 staged");
+      interval = $rtoi((u_mask.valid_rise_time - feature_end) / clk_period + 0.5);
+      check(interval + 15 <= FRAME_LIMIT, $sformatf("mask_tvalid %0d cycles after the last feature beat", interval));
+      $display("FRAME frame with its mask held: mask_tvalid %0d cycles after the last feature beat", interval);
+      idle(10000, 1, 1, "with a mask unread");
+      beats = u_mask.beats;
+      offer_frame(WORKLOAD, 3);
+      wait_source_empty(0, "frame offered with a mask unread", 100);
+      wake("frame with a mask unread", "all 8 feature beats taken");
+      wait_cycles(2500);
+      check(u_mask.beats == beats, "mask beat taken with mask_tready low");
+      expect_reg(STATUS_ADDR, 32'hFF, 1 | 1 << ST_FRAME_BUSY | 1 << ST_MASK_PENDING,
+                 "frame 3 waiting for the staging register");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 3, "FRAME_COUNT with frame 3 waiting");
+      u_mask.ready_percent = 100;
+      release_time = $realtime;
+      wait_masks("frames 2 and 3 after the release");
+      record_interval($rtoi((u_mask.last_frame_time - release_time) / clk_period + 0.5), "the release of mask_tready",
+                      "frame offered with a mask unread");
+      expect_reg(FRAME_COUNT_ADDR, 32'hFFFF_FFFF, 4, "FRAME_COUNT at the end");
+      expect_reg(STATUS_ADDR, 32'hFFFF_FFFF, 1 | 4 << 8, "STATUS at the end");
+      expect_errors(0, "end of idle and wake test");
+
+      $display("IDLE %0d stretches of %0d to %0d cycles, %0d cycles in all", idle_stretches, idle_least, idle_most,
+               idle_total);
+      $display("WAIT STATES %0d local accesses %0d to %0d, %0d crossing accesses %0d to %0d", local_accesses,
+               local_waits_least, local_waits_most, crossing_accesses, crossing_waits_least, crossing_waits_most);
+      $display("FRAME INTERVALS %0d frames, longest %0d cycles", frames_timed, interval_most);
+      check(idle_stretches == 14 && frames_timed == 9, $sformatf("%0d idle stretches and %0d timed frames",
+                                                                  idle_stretches, frames_timed));
     endtask
 
     // TEST: ENABLE AND CLEAR
@@ -1178,6 +1507,8 @@ module penticton_tb;
       reg_read(ID_ADDR, data);
       check(data === ID_VALUE, $sformatf("ID read in the first cycle after presetn returns DEVICE %h REVISION %h",
                                          data[31:8], data[7:0]));
+      $display("ID read with its setup phase %0.1f ns after presetn rose: %s", u_apb.setup_time - apb_release_time,
+               waits());
       expect_reg(CTRL_ADDR, 32'hFFFF_FFFF, 0, "CTRL after presetn");
       expect_reg(WLOAD_ADDR_ADDR, 32'hFFFF_FFFF, 0, "WLOAD_ADDR after presetn");
       expect_reg(ERRORS_ADDR, 32'hFFFF_FFFF, 0, "ERRORS after presetn");
@@ -1543,6 +1874,11 @@ module penticton_tb;
         min_compared = 96;
         watchdog_ns = 60000.0;
       end
+      "idle_wake": begin
+        min_checks = 300;
+        min_compared = 16 * 10;
+        watchdog_ns = 250000.0;
+      end
       "ring_reset": begin
         min_checks = 1000;
         min_compared = 16 * case_frames[CLEAR_CASE];
@@ -1632,6 +1968,14 @@ module penticton_tb;
     wait (started);
     if (test_name == "ring_reset") begin
       steps::test_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle_wake") begin
+      steps::test_idle_wake();
       finish_run();
     end
   end
