@@ -208,6 +208,21 @@ check-rules: $(FINAL_DEF)
 check-rules-selftest: $(FINAL_DEF)
 	ROUTED_DEF=$< RULES_WORK=$(CHECKS)/rules bash tests/checks/rules.sh
 
+# Power at TT on the finished layout in two windows, frames back to back and idle between frames,
+# from the routed netlist's simulated activity, with the frame energy and the average over a 4 ms hop.
+# The frame window is compared with the last sign-off run's power figure on the same layout. About
+# 6 minutes with both windows side by side, outside CI (record Idle power).
+POWER_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+.PHONY: power power-selftest
+power: $(FINAL_DEF)
+	python3 scripts/idle_power.py --netlist $(FINAL_DIR)/$(DESIGN).v --def $(FINAL_DEF) \
+	  --spef $(FINAL_DIR)/$(DESIGN).spef --work $(CHECKS)/power --threads 2 \
+	  --signoff-report $(POWER_SIGNOFF_REPORT) --commit $$(git rev-parse --short HEAD)
+
+# The idle window on the design and with the frame gate held open, which must fail.
+power-selftest: $(FINAL_DEF)
+	FINAL_DIR=$(FINAL_DIR) POWER_WORK=$(CHECKS)/power_selftest bash tests/checks/power.sh
+
 # Cell models for netlist simulation, rebuilt by hand when the libraries change.
 sim-models:
 	python3 scripts/sim_cell_models.py --output scripts/sim_cell_models.v \
@@ -236,7 +251,7 @@ early: $(BUILD)/placed.def
 CI_FUNCTION := test-model function check-reset
 CI_BUILD := place picture early check-floorplan check-selftest gds views
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
-  check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest
+  check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest power-selftest
 CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
   $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 CI_LOGS := $(BUILD)/ci
