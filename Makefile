@@ -211,7 +211,8 @@ check-rules-selftest: $(FINAL_DEF)
 # Power at TT on the finished layout in two windows, frames back to back and idle between frames,
 # from the routed netlist's simulated activity, with the frame energy and the average over a 4 ms hop.
 # The frame window is compared with the last sign-off run's power figure on the same layout. About
-# 6 minutes with both windows side by side, outside CI (record Idle power).
+# 11 minutes with both windows side by side beside other work, outside CI (record Idle power of
+# release 1.1).
 POWER_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: power power-selftest
 power: $(FINAL_DEF)

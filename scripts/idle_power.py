@@ -439,7 +439,7 @@ def main():
         verdict("netlist", str(error), False)
         finish()
     core_gates = [gate for gate, (domain, _) in gates.items() if domain == "core"]
-    line(f"layout {options.def_file} {('commit ' + options.commit) if options.commit else ''}".rstrip())
+    line(f"layout {options.def_file}" + (f", scripts at commit {options.commit}" if options.commit else ""))
     line(f"clock network: {len(clock_cells)} repeaters, {len(gates)} clock gates "
          f"({len(core_gates)} on clk, {len(gates) - len(core_gates)} on pclk), {len(sinks)} sinks")
     verdict("clock used as data", f"{len(used_as_data)} pins" + (f", such as {used_as_data[0]}" if used_as_data else ""),
