@@ -206,3 +206,5 @@ Records of the runs that decided something:
 * `Release 1.0: make signoff, hand-off and the release run <release.rst>`_
 * `Release 1.1: spares, revision field, ECO stage and the release run <release_1_1.rst>`_
 * `Spare cells on the layout: the clock report, the scan_en tree and the GDS checksum <spares_layout.rst>`_
+* `Idle power of release 1.1 <idle_power.rst>`_
+* `Idle and wake bench run <bench_idle_wake.rst>`_

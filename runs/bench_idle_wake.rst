@@ -137,6 +137,23 @@ idle run passed on the synthesized netlist and on the final netlist of release 1
 ones, in 6.6 to 7.6 s a start on the synthesized netlist and 23.7 to 26.2 s on the final one. That adds 28 s and
 100 s to the 415 s and 1,126 s that the gate-level runs of the two netlists took in all.
 
+Sign-off function checks on release 1.1
+=======================================
+
+``signoff run signoff/penticton.toml --only bench,gatesim,mutants,coverage -j 6`` at commit 4427515, with this
+bench and the routed netlist of release 1.1 (run V), passed all four checks:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 52 s
+   PASS  bench        14 of 14 items passed, 53 s
+   PASS  gatesim      20 of 20 items passed, 617 s
+   PASS  mutants      2 of 2 items passed, 689 s
+
+Lines stayed at 984 of 988 and branches at 418 of 422, as in run V. The mutants check caught 29 of 30 mutants
+(96.7%) and 17 of 20 control mutants (85%), with the same four survivors (16, 100, 103 and 105) as in run V. All
+bench runs together took 7.6 s of the 40 s budget (``rtl_simulation_s``) on the loaded machine.
+
 Checks seen to fail
 ===================
 
