@@ -208,3 +208,4 @@ Records of the runs that decided something:
 * `Spare cells on the layout: the clock report, the scan_en tree and the GDS checksum <spares_layout.rst>`_
 * `Idle power of release 1.1 <idle_power.rst>`_
 * `Idle and wake bench run <bench_idle_wake.rst>`_
+* `Setup at SS from release 1.0 to release 1.1 <setup_trace_1_1.rst>`_

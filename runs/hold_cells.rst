@@ -197,3 +197,136 @@ only the first scene of the func mode, which is the slow corner, and now counts 
 
 The class costs 58 um2 (783 cells), 0.3% of the cell area. It stays, because cutting it means a repair
 that does not pad paths outside its margin, or budgets with a minimum input delay, which the top shares.
+
+
+Cause of the input-port class
+=============================
+
+We followed the class of run V (release 1.1, commit 7fedf1e) through each stage that repairs hold, and replayed
+those stages in a folder of our own with the flow of that commit. A replay of the clock tree, global route, detailed
+route and finishing stages from run V's placed database at 6 threads gives run V's final DEF and SPEF byte for byte,
+so each replay below differs from run V only in what it names, and the probes of the clock tree step below ran in
+such replays at 2 to 6 threads. The counts here take every hold cell whose first driver behind buffers and delay
+cells is an input port, also those that serve logic behind it, so run V reads 817 where the split reads 783.
+
+By stage
+--------
+
+.. code-block:: text
+
+   run V, commit 7fedf1e                 margin   before the repair                      port cells added
+   clock tree, first hold round            6 ps   226 ports below 0, 8 inside 6 ps                    489
+   clock tree, rest of the step            6 ps                                                        29
+   global route                            4 ps   no port endpoint inside 4 ps                         208
+   hold ECO, two rounds                    8 ps   2 wload endpoints inside 8 ps, fast scene             91
+
+Most of the class goes in where the ports really miss. Once the tree is built, 226 ports miss hold, the worst by
+34.0 ps at SS and 33.3 ps at FF (``feat_tdata``; ``wload_tdata`` -23.1 ps, ``scan_in`` -18.1 ps, ``apb_pwdata`` -5.0
+ps), and the first round puts 474 of its 489 port cells on them. The reference pin of the budgets was then within
+0.04 ps of the mean of all registers at both corners, each scene timed it with its own latencies, and the latencies
+read the same before and after the stage's parasitic estimate. So neither corners mixed in one session nor the
+estimate at that stage explains it. One path of the clock tree step before the hold repair, in the replay at 6
+threads, with the reference pin ``u_datapath.u_lane_array.g_lane[3].u_lane.hold[3]`` and each clock also given
+midway between its early and late arrival, as the clock report counts it:
+
+.. code-block:: text
+
+   feat_tdata[0] to u_feature_in.g_bank[6].bank[0], fast scene (ps)
+   reference clock, early (midway 203.71)                              189.00
+   input external delay, smallest                                        0.00
+   pin, input buffer input25 (BUFx2, 8 loads), D pin                    21.43
+   data arrival                                                        210.43
+   capturing clock, late (midway 211.41)                               227.09
+   clock uncertainty, hold                                               8.00
+   clock reconvergence pessimism                                         0.00
+   library hold time                                                     5.04
+   slack                                                               -29.70   (slow scene: -27.91)
+
+The capturing register is only 7.7 ps later than the mean (the feature registers are 2.5 to 12.6 ps after it at FF,
+median 6.2 ps), so the late clocks named under Remaining classes give a small part of it. The rest is the budget
+itself. The smallest input delay of 0 counts from the reference register's early arrival, 14.7 ps before its midway,
+and the capture from its late arrival, 15.7 ps after, and the part of the tree that the two clock paths share earns
+no credit. That takes 30 ps at FF and 50 ps at SS, and with the 8 ps uncertainty and the hold time no port whose
+path holds only its input buffer can meet it.
+
+What goes on outside the margin is the rest of the class. The delay cells come in steps (a median of 11.7, 19.0,
+24.9 and 33.9 ps at FF for the four sizes on these paths), and after the first round ``feat_tdata[0]`` stands at
++16.0 ps at FF against a margin of 6 ps. The repair at global route found no endpoint inside its margin, then padded
+523 endpoints that it judged too narrow for coupling and variation (631 cells, 208 of them behind ports). That is the
+repair's own guard band, which it keeps beyond any margin it is given. The ECO padded 91 more port cells where only
+two endpoints were inside 8 ps.
+
+On the final layout
+-------------------
+
+On run V's final DEF and SPEF, one FF session of the open timer in func, 259 ports have hold cells on their worst
+paths, 849 cells in all. Taking out the delay of every one of them (first order, the cell's own delay only), 233 of
+these ports would miss hold, the worst by 39.3 ps and the median by 24.3 ps. With their cells the ports stand at
++16.4 to +58.3 ps, median +22.1 ps. Taking out cells while every path of a port keeps 8 ps, 384 of the 849 could go
+(148 of the clock tree step, 157 of global route, 79 of the ECO). So a little over half of the class is needed under
+the constraints as written, and the rest is the repair's steps and its own guard band.
+
+Replays
+-------
+
+Each replay runs from run V's placed database with the flow of commit 7fedf1e, changed only as the row says. Slack
+is the flow's timer after detailed routing, and area is that of the hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Hold cells
+     - Behind input ports
+     - Hold cell area (um2)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Run V, commit 7fedf1e
+     - 4,635
+     - 817
+     - 355.2, 60.5 behind ports
+     - +41.3
+     - +8.6
+   * - Ends that meet the margin get no padding, in every round (replay at 4 threads)
+     - 3,477
+     - 511
+     - 287.8, 42.9 behind ports
+     - +39.3
+     - +3.0
+   * - The same at the clock tree and global route only, the ECO as committed (replay at 6 threads)
+     - 4,626
+     - 682
+     - 356.0, 52.9 behind ports
+     - +39.3
+     - +1.8
+   * - Smallest input delay of 25 ps on every input budget (replay at 4 threads)
+     - 4,460
+     - 594
+     - 337.4, 39.8 behind ports
+     - +26.5
+     - +10.1
+
+Turning the guard band off saves 306 port cells and 1,158 cells in all, but then the ECO ends at +3.0 ps on a weight
+store's write-data pin, under the 8 ps that it keeps for sign-off's lower reading at the macros. Turned off before
+routing only, it moves the padding into the ECO, which adds 1,378 cells and still ends at +1.8 ps. The guard band
+therefore stays. A smallest input delay of 25 ps, about the shortest clock-to-output of the library's flops at FF
+(26.0 ps), takes 223 port cells off, 20.7 um2, and raises hold at FF to +10.1 ps. The setup figures of these replays
+move within the spread that the setup trace of release 1.1 found between placement draws (record Setup at SS from
+release 1.0 to release 1.1), so none of them is a cost of the change.
+
+The cause is the constraint. The input budgets have a smallest delay of 0 against the early arrival of one register,
+while the capture takes the late arrival of the capturing register, and the ports miss hold by up to 34 ps once the
+tree exists. The repair does not pad ports outside its margin where the class starts. What it puts outside the
+margin later is its steps and its guard band, which the rest of the block needs. Cutting the class needs a smallest
+input delay in the budgets, which the top shares, so the figure belongs in the integration notes' port budgets for
+the next release. With 25 ps the class falls from 817 to 594 cells.
+
+Not checked:
+
+* The first-order figures on the final layout take out each cell's own delay, not its load and slew, and cover the
+  func mode at FF only.
+* Sign-off was not run on any replay, so the hold gap at the macros was not measured on them.
+* The port buffers and their driver cell were not varied. The cells sit between each pin and its input buffer
+  (``BUFx2``, 8 loads), so one chain serves the eight registers of a bit. The setup repair at global route broke
+  hold at 7 endpoints and mended them with 10 cells, which were not followed further.
+* A larger smallest delay than 25 ps, and one for the feature and weight-load ports alone, were not tried.
