@@ -51,7 +51,11 @@ endef
 # so it runs in the resolved work folder with every input in in/.
 EQUIV_INPUTS := $(EQUIV_WORK)/in/ref.v $(EQUIV_WORK)/in/net.v $(EQUIV_WORK)/in/stages/ladder.txt tools/equiv.yaml
 
-.PHONY: equiv equiv-selftest
+# CI builds the inputs once before it starts both jobs side by side, which would otherwise copy the
+# stages into the same folder at once.
+.PHONY: equiv equiv-selftest equiv-inputs
+equiv-inputs: $(EQUIV_INPUTS)
+
 equiv: $(EQUIV_INPUTS)
 	$(call equiv_job,in/net.v,final)
 	cd $$(realpath $(EQUIV_WORK)) && $(EQUIV_TOOL) --config final.yaml > final.out 2>&1; \
