@@ -250,11 +250,11 @@ early: $(BUILD)/placed.def
 # four at a time, with every built file held as it is so that no two steps rebuild it. Each step
 # runs whatever the others do, prints its time, and any failure fails the whole.
 CI_FUNCTION := test-model function check-reset
-CI_BUILD := place picture early check-floorplan check-selftest gds views
+CI_BUILD := place picture early check-floorplan check-selftest gds views equiv-inputs
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
   check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest power-selftest
 CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
-  $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
+  $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(EQUIV_INPUTS)
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci
