@@ -98,6 +98,26 @@ macros at the power analysis's 6.5 to 6.7 mW for each weight macro and 3.2 mW fo
 The drop of the SoC grid down to the M9 pins adds to the drop of this level. The share that the top may take is
 therefore set by the chip's own IR budget, less what this level uses, and this document does not fix it.
 
+Power
+=====
+
+The block works about 1.64 us in every 4 ms hop and idles between frames with every clock gate on ``clk`` closed.
+``make power`` gives, at TT on the layout of release 1.1 (run V):
+
+.. csv-table:: Power at TT, release 1.1
+   :header: Figure, Value
+
+   frames back to back, 35.9 mW
+   idle between frames, 3.52 mW
+   energy of one frame (1,727 cycles), 59.1 nJ
+   average over a 4 ms hop, 3.53 mW
+
+Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate. The rest is the core clock's
+trunk up to the gates (0.80 mW), the clock pins of the 344 registers on ``clk`` that no gate stops (0.47 mW), the
+cells' leakage (0.17 mW) and the ``pclk`` domain with APB idle (0.01 mW). Register traffic during idle is not in
+these figures. The sign-off's power figure (119.8 mW in run V) adds the IR-analysis power of every macro, 84 mW
+for the 16, to the 35.8 mW of its workload's activity, so it bounds the IR analysis and is not the block's draw.
+
 Clocks
 ======
 
@@ -424,4 +444,5 @@ the cells. Every figure that depends on the macros' timing or power is therefore
    setup at SS through the macros, at least +54.3 ps, "sign-off, run S", the macros' clock-to-output and setup times
    insertion at the macro clock pins, within the clock table, "clock report, run S", the macros' clock pin load
    power at TT with the workload's activity, "119.6 mW, 91.7 mW in the macros", "sign-off, run S", the macros' power
+   "power at TT, frames back to back and idle", "35.9 and 3.52 mW, of them 6.9 and 2.06 mW in the macros", "make power, run V", the macros' power and leakage
    static IR drop, "0.70% VDD, 0.65% VSS", "sign-off, run S", the macros' share of the current
