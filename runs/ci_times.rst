@@ -129,3 +129,38 @@ clean clone of commit a132ab1, run with ``.ci/run`` and an empty HOME, passed ev
 The ECO steps start once the equivalence and clock checks have freed their places, and they set the end of the
 checks lane. The layout CI built gave the release's GDS checksum, 411947957f1a...821fa, so CI's trial ran on the
 same bytes as the release's. The aim of 30 minutes still holds.
+
+
+Idle power and the equivalence inputs
+=====================================
+
+CI now also runs ``make power-selftest``, the idle window of ``make power`` on the design and with the frame gate
+held open (record Idle power of release 1.1). A clean clone of commit e252b4f, run with ``.ci/run`` and an empty
+HOME, failed in 24 min 15 s on the two equivalence jobs alone. Both start side by side in the checks lane, and each
+copied the synthesis stages into the same input folder, so both stopped after 3 s:
+
+.. code-block:: text
+
+   cp: cannot create regular file 'build/penticton/equiv/in/stages/hints.lec': File exists
+   equiv                        FAIL     3 s (exit 2)
+   equiv-selftest               FAIL     3 s (exit 2)
+
+The earlier runs had passed because one job happened to finish the copy first. The inputs now have a target of
+their own, ``equiv-inputs``, which the build lane makes before the checks lane starts. A clean clone of commit
+0736d39 then passed every step in 19 min 21 s, beside a formal proof on one core:
+
+.. code-block:: text
+
+   views                        PASS    61 s
+   equiv-inputs                 PASS     2 s
+   8 passed, 0 failed, 700 s
+   equiv                        PASS    30 s
+   equiv-selftest               PASS   156 s
+   eco-selftest                 PASS   293 s
+   power-selftest               PASS   255 s
+   13 passed, 0 failed, 461 s
+   function                     PASS   304 s
+   function lane exit 0, build exit 0, checks exit 0
+
+The power self-test runs two timer sessions of about 2.7 GB side by side and ends before the ECO steps do, so it
+does not lengthen the lane. The layout CI built gave the release's GDS checksum again.
