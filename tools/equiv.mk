@@ -40,9 +40,9 @@ $(EQUIV_WORK)/in/stages/ladder.txt: $(NETLIST)
 # JOB
 # $(1) is the candidate, $(2) names the job, its report, log and trace.
 define equiv_job
-	realpath -e $(EQUIV_LIBERTY) > $(EQUIV_WORK)/liberty.txt
+	realpath -e $(EQUIV_LIBERTY) > $(EQUIV_WORK)/$(2).liberty.txt
 	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@NETLIST@|$(1)|" -e "s|@NAME@|$(2)|g" \
-	  -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQUIV_WORK)/liberty.txt | paste -sd, - | sed 's/,/, /g')|" \
+	  -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQUIV_WORK)/$(2).liberty.txt | paste -sd, - | sed 's/,/, /g')|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" -e "s|@MEMORY_GB@|$(EQUIV_MEMORY_GB)|" \
 	  tools/equiv.yaml > $(EQUIV_WORK)/$(2).yaml
 endef
