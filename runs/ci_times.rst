@@ -164,3 +164,20 @@ their own, ``equiv-inputs``, which the build lane makes before the checks lane s
 
 The power self-test runs two timer sessions of about 2.7 GB side by side and ends before the ECO steps do, so it
 does not lengthen the lane. The layout CI built gave the release's GDS checksum again.
+
+CI then gained ``make formal-survivors`` in the function lane. A clean clone of commit cfbcc85 failed in 22 min 27 s
+on ``equiv`` alone: its job named no library (``liberty_files: []``) and the checker stopped with
+``UNCHECKABLE-SETUP ... INVx1_ASAP7_75t_L is defined nowhere``. Both jobs still wrote and read one Liberty list in
+the work folder, so one read it while the other rewrote it, and the pass at 0736d39 had been a fortunate order. Each
+job now has a list of its own. Both jobs then passed side by side on that build, and a clean clone of commit
+8666b76 passed every step in 18 min 43 s, with the release's GDS checksum:
+
+.. code-block:: text
+
+   equiv                        PASS    28 s
+   equiv-selftest               PASS   152 s
+   power-selftest               PASS   235 s
+   13 passed, 0 failed, 432 s
+   formal-survivors             PASS   194 s
+   4 passed, 0 failed, 497 s
+   function lane exit 0, build exit 0, checks exit 0
