@@ -1,5 +1,5 @@
-# Proofs that the survivors of the mutant draw cannot be seen at the block's outputs, and the runs
-# that must fail, each a SymbiYosys job made from a template here.
+# Proofs that survivors of the mutant draw cannot be seen at the block's outputs, and the runs that
+# must fail, each a SymbiYosys job made from a template here.
 # Standalone: make -f formal/formal.mk formal-survivors BUILD=build/NAME
 BUILD ?= build/penticton
 FORMAL_WORK ?= $(BUILD)/formal
@@ -8,8 +8,8 @@ FORMAL_JOBS ?= 3
 SBY ?= sby
 
 # COPIES
-# Every module of a patched copy of the RTL takes the suffix _mutant, so that the copy and the RTL
-# can be read into one design.
+# Every module of a mutated copy of the RTL takes the suffix _mutant, so that the copy and the RTL
+# can be read into one design. A broken copy keeps the names and stands in for the RTL.
 FORMAL_MODULES := $(filter-out penticton_pkg,$(basename $(notdir $(wildcard rtl/*.sv))))
 FORMAL_RENAME := $(foreach module,$(FORMAL_MODULES),-e 's/^(module |[[:space:]]+)$(module)\b/\1$(module)_mutant/')
 
@@ -18,29 +18,36 @@ define formal_copy
 	mkdir -p $(@D)
 	cp -R rtl $(@D)/rtl
 	patch -s -p1 -d $(@D) < $<
-	sed -E -i $(FORMAL_RENAME) $(@D)/rtl/*.sv
-	touch $@
 endef
 
 $(FORMAL_WORK)/survivors/%/copied: $(FORMAL_CASES)/%.patch $(wildcard rtl/*.sv)
 	$(formal_copy)
+	sed -E -i $(FORMAL_RENAME) $(@D)/rtl/*.sv
+	touch $@
 
 $(FORMAL_WORK)/observable/%/copied: $(FORMAL_CASES)/observable/%.patch $(wildcard rtl/*.sv)
 	$(formal_copy)
+	sed -E -i $(FORMAL_RENAME) $(@D)/rtl/*.sv
+	touch $@
+
+$(FORMAL_WORK)/broken/%/copied: $(FORMAL_CASES)/observable/%.patch $(wildcard rtl/*.sv)
+	$(formal_copy)
+	touch $@
 
 # JOBS
-# $(1) template, $(2) folder of the mutated copy, $(3) task, $(4) job name. The job's log is
-# $(FORMAL_WORK)/$(4).log and its exit code the last line of $(FORMAL_WORK)/$(4).status.
+# $(1) template, $(2) task, $(3) job name, $(4) folder of the mutated copy, $(5) folder of the RTL.
+# The log is $(FORMAL_WORK)/$(3).log, the exit code of the run $(FORMAL_WORK)/$(3).status.
 define formal_run
 	@mkdir -p $(FORMAL_WORK)
-	@sed -e 's|@RTL@|$(abspath rtl)|g' -e 's|@MODELS@|$(abspath tb/models)|g' -e 's|@FORMAL@|$(abspath formal)|g' \
-	  -e 's|@MUTANT@|$(abspath $(2))/rtl|g' formal/$(1).sby > $(FORMAL_WORK)/$(4).sby
-	@cd $(FORMAL_WORK) && { /usr/bin/time -f 'wall %e s' $(SBY) -f -j $(FORMAL_JOBS) $(4).sby $(3) > $(4).log 2>&1; \
-	  echo $$? > $(4).status; } 2>> $(4).log
-	@grep -E 'summary: (engine|successful|  failed)|DONE|^wall' $(FORMAL_WORK)/$(4).log | sed 's/^SBY *[0-9:]* //'
+	@sed -e 's|@RTL@|$(abspath $(or $(5),rtl))|g' -e 's|@MODELS@|$(abspath tb/models)|g' \
+	  -e 's|@FORMAL@|$(abspath formal)|g' -e 's|@MUTANT@|$(abspath $(or $(4),rtl))/rtl|g' \
+	  formal/$(1).sby > $(FORMAL_WORK)/$(3).sby
+	@cd $(FORMAL_WORK) && { /usr/bin/time -f 'wall %e s' $(SBY) -f -j $(FORMAL_JOBS) $(3).sby $(2) > $(3).log 2>&1; \
+	  echo $$? > $(3).status; } 2>> $(3).log
+	@grep -E 'summary: (engine|successful|  failed)|DONE|^wall' $(FORMAL_WORK)/$(3).log | sed 's/^SBY *[0-9:]* //'
 endef
 
-# A proof passes only with exit 0 and a whole proof: a bounded run, a time-out or an unknown fails it.
+# A proof passes only with exit 0 and a whole proof. A bounded run, a time-out or an unknown fails.
 define formal_expect_proof
 	@test "$$(cat $(FORMAL_WORK)/$(1).status)" = 0 \
 	  && grep -q 'summary: successful proof by k-induction' $(FORMAL_WORK)/$(1).log \
@@ -55,48 +62,62 @@ define formal_expect_counterexample
 	  || { echo "$(1): no counterexample on $(2), see $(FORMAL_WORK)/$(1).log"; exit 1; }
 endef
 
-# Without its lemmas the relation must not be inductive, while the run from reset still holds.
+# Without the lemmas, or on a broken design, the induction must fail on assertion $(2) while the
+# run from reset holds.
 define formal_expect_induction_failure
 	@grep -q 'returned pass for basecase' $(FORMAL_WORK)/$(1).log \
 	  && grep -q 'returned FAIL for induction' $(FORMAL_WORK)/$(1).log \
-	  || { echo "$(1): induction did not fail, see $(FORMAL_WORK)/$(1).log"; exit 1; }
+	  && grep -Eq 'summary: +failed assertion [^ ]*$(2) ' $(FORMAL_WORK)/$(1).log \
+	  || { echo "$(1): induction did not fail on $(2), see $(FORMAL_WORK)/$(1).log"; exit 1; }
 endef
 
-# INVARIANTS
-# The lemmas that the miters take as given, proved on the original sequencer and gate unit from reset
-# with every input of the two units free.
+# LEMMAS OF THE ORIGINAL
 INVARIANT_SOURCES := formal/invariants.sby formal/invariants.sv formal/sequencer_lemmas.sv formal/gate_lemmas.sv \
   formal/lemma.svh formal/clock_source.v formal/clock_source_port.sv
+KEY_AFTER_QUERY := $(FORMAL_WORK)/broken/sequencer_key_after_query
 
-.PHONY: formal-invariants
+.PHONY: formal-invariants formal-invariants-broken
 formal-invariants: $(INVARIANT_SOURCES)
-	$(call formal_run,invariants,rtl,,invariants)
+	$(call formal_run,invariants,,invariants)
 	$(call formal_expect_proof,invariants)
 
-# KEY_WRITTEN RESET (draw 103)
+formal-invariants-broken: $(KEY_AFTER_QUERY)/copied $(INVARIANT_SOURCES)
+	$(call formal_run,invariants,,invariants_broken,,$(KEY_AFTER_QUERY)/rtl)
+	$(call formal_expect_induction_failure,invariants_broken,u_sequencer_lemmas\.[a-z_]+)
+
+# KEY_WRITTEN RESET (DRAW 103)
 KEY_WRITTEN := $(FORMAL_WORK)/survivors/sequencer_key_written_reset
-KEY_WRITTEN_BAD := $(FORMAL_WORK)/observable/sequencer_clear_pending_reset
+CLEAR_PENDING := $(FORMAL_WORK)/observable/sequencer_clear_pending_reset
 KEY_WRITTEN_SOURCES := formal/sequencer_key_written.sby formal/sequencer_miter.sv formal/sequencer_lemmas.sv \
-  formal/sequencer_registers.svh
+  formal/sequencer_registers.svh formal/lemma.svh
 
 .PHONY: formal-key-written formal-key-written-unassisted formal-key-written-observable
-formal-key-written: $(KEY_WRITTEN)/copied $(KEY_WRITTEN_SOURCES)
-	$(call formal_run,sequencer_key_written,$(KEY_WRITTEN),proof,key_written)
+formal-key-written: formal-invariants $(KEY_WRITTEN)/copied $(KEY_WRITTEN_SOURCES)
+	$(call formal_run,sequencer_key_written,proof,key_written,$(KEY_WRITTEN))
 	$(call formal_expect_proof,key_written)
 
 formal-key-written-unassisted: $(KEY_WRITTEN)/copied $(KEY_WRITTEN_SOURCES)
-	$(call formal_run,sequencer_key_written,$(KEY_WRITTEN),unassisted,key_written_unassisted)
-	$(call formal_expect_induction_failure,key_written_unassisted)
+	$(call formal_run,sequencer_key_written,unassisted,key_written_unassisted,$(KEY_WRITTEN))
+	$(call formal_expect_induction_failure,key_written_unassisted,same_outputs)
 
-formal-key-written-observable: $(KEY_WRITTEN_BAD)/copied $(KEY_WRITTEN_SOURCES)
-	$(call formal_run,sequencer_key_written,$(KEY_WRITTEN_BAD),proof,key_written_observable)
+formal-key-written-observable: $(CLEAR_PENDING)/copied $(KEY_WRITTEN_SOURCES)
+	$(call formal_run,sequencer_key_written,proof,key_written_observable,$(CLEAR_PENDING))
 	$(call formal_expect_counterexample,key_written_observable,same_outputs)
 
+# GATE_ACTIVE NEVER CLEARED (DRAW 105)
+# Not proved: the induction of this miter had no answer within its time limit, so the target fails
+# and stays out of formal-survivors.
+GATE_ACTIVE := $(FORMAL_WORK)/survivors/sequencer_gate_active_clear
+GATE_ACTIVE_SOURCES := formal/gate_active.sby formal/gate_miter.sv formal/sequencer_lemmas.sv formal/gate_lemmas.sv \
+  formal/sequencer_registers.svh formal/lemma.svh
+
+.PHONY: formal-gate-active
+formal-gate-active: formal-invariants $(GATE_ACTIVE)/copied $(GATE_ACTIVE_SOURCES)
+	$(call formal_run,gate_active,proof,gate_active,$(GATE_ACTIVE))
+	$(call formal_expect_proof,gate_active)
+
 # ALL
-FORMAL_SURVIVORS := formal-invariants formal-key-written
-FORMAL_SELFTESTS := formal-key-written-unassisted formal-key-written-observable
-
 .PHONY: formal-survivors formal-selftest
-formal-survivors: $(FORMAL_SURVIVORS) formal-selftest
+formal-survivors: formal-key-written formal-selftest
 
-formal-selftest: $(FORMAL_SELFTESTS)
+formal-selftest: formal-invariants-broken formal-key-written-unassisted formal-key-written-observable

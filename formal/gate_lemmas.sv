@@ -4,7 +4,7 @@
 module gate_lemmas
   import penticton_pkg::*;
 #(
-  parameter bit ASSUMED = 1'b0              // taken as proved, in a proof that rests on them
+  parameter bit ASSUMED = 1'b0    // taken as proved, in a proof that rests on them
 ) (
   input  logic                       settled,
   input  logic                       frame_busy,

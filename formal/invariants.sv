@@ -20,6 +20,8 @@ module invariants
 );
 
   // CLOCK
+  // The clock gates are latches and the gate unit's gate takes the frame clock, so this model runs on
+  // half cycles, with clk from a source that toggles in every solver step.
   logic clk;
 
   clock_source u_clock (.clk);
@@ -67,6 +69,7 @@ module invariants
     .nh(gate_hidden), .h_old(gate_state), .gate_out_valid, .h_new);
 
   // FIRST RESET
+  // Reset is held for the first two cycles and is free after them.
   logic [1:0] cycle = 2'd0;
   logic       settled;
 

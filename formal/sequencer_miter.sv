@@ -64,6 +64,7 @@ module sequencer_miter
   end
 
   // FIRST RESET
+  // Reset is held for the first two cycles and is free after them.
   logic [1:0] cycle = 2'd0;
   logic       first;
   logic       settled;
@@ -116,7 +117,7 @@ module sequencer_miter
   );
 `endif
 
-  // Every output of the unit, the mutated register's next state aside.
+  // OUTPUTS
   logic outputs_equal;
 
   always_comb begin
