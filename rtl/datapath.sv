@@ -9,7 +9,10 @@ module datapath
   // register interface
   input  logic                  ctrl_enable,
   input  logic                  config_pending,
-  input  logic                  ctrl_clear,
+  input  logic                  control_toggle,
+  input  logic                  clear_toggle,
+  output logic                  control_seen,
+  output logic                  core_busy,
   output logic                  frame_busy,
   output logic                  clear_pending,
   output logic [6:0]            ring_count,
@@ -103,6 +106,33 @@ module datapath
   logic [2:0]    recip_exp0;
   logic [14:0]   recip1;
   logic [2:0]    recip_exp1;
+
+  // ROOT GATE HANDSHAKE
+  // The toggles from the always-on part are acknowledged on the first core clock edge, so a
+  // CLEAR_STATE that arrives while the clock is stopped reaches the sequencer once it runs.
+  logic ctrl_clear;
+  logic clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      control_seen <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      control_seen <= control_toggle;
+      clear_seen <= clear_toggle;
+    end
+  end
+
+  assign ctrl_clear = clear_toggle != clear_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_busy <= 1'b0;
+    end else begin
+      core_busy <= frame_busy || clear_pending || mask_busy || key_write || value_write
+                || frame_enable || lanes_enable || score_enable || gate_enable;
+    end
+  end
 
   // CLOCK GATES
   clock_gate u_frame_gate (

@@ -9,7 +9,9 @@ module feature_in (
   output logic          feat_tready,
   input  logic          feat_accept,
   input  logic          feat_release,
+  input  logic          core_clock_was_on,
   output logic          feat_frame_ready,
+  output logic          feat_held,
   output logic [1023:0] feat_bands,
   output logic          err_feat_frame
 );
@@ -21,6 +23,7 @@ module feature_in (
   // HANDSHAKE
   assign feat_tready = !reset && feat_accept && !feat_frame_ready;
   assign take = feat_tvalid && feat_tready;
+  assign feat_held = beat != 3'd0 || feat_frame_ready;
 
   // FRAME STATE
   always_ff @(posedge clk) begin
@@ -31,7 +34,7 @@ module feature_in (
       err_feat_frame <= 1'b0;
     end else begin
       err_feat_frame <= 1'b0;
-      if (feat_release) begin
+      if (feat_release && core_clock_was_on) begin
         feat_frame_ready <= 1'b0;
       end
       if (take) begin

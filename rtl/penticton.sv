@@ -73,6 +73,21 @@ module penticton #(
     .q  (apb_alive_core)
   );
 
+  // ROOT CLOCK GATE
+  // The core runs on core_clk, which stops while no wake source is seen. The reset synchronizers,
+  // the clk side of register_sync, both stream inputs and the controller stay on clk.
+  logic core_clk;
+  logic core_clock_on;
+  logic core_clock_was_on;
+  logic link_reset;
+  logic feat_held;
+  logic frame_can_start;
+  logic control_toggle;
+  logic clear_toggle;
+  logic control_seen;
+  logic error_waiting;
+  logic core_busy;
+
   // REGISTER INTERFACE
   logic        write_start;
   logic [1:0]  write_kind;
@@ -117,7 +132,6 @@ module penticton #(
   logic        ctrl_enable;
   logic [10:0] ctrl_wload_addr;
   logic        ctrl_wload_arm;
-  logic        ctrl_clear;
   logic        config_pending;
   logic        frame_busy;
   logic        clear_pending;
@@ -156,8 +170,10 @@ module penticton #(
     .ctrl_enable      (ctrl_enable),
     .ctrl_wload_addr  (ctrl_wload_addr),
     .ctrl_wload_arm   (ctrl_wload_arm),
-    .ctrl_clear       (ctrl_clear),
     .config_pending   (config_pending),
+    .control_toggle   (control_toggle),
+    .clear_toggle     (clear_toggle),
+    .error_waiting    (error_waiting),
     .frame_busy       (frame_busy),
     .clear_pending    (clear_pending),
     .ring_count       (ring_count),
@@ -196,13 +212,15 @@ module penticton #(
     .feat_tready     (feat_tready),
     .feat_accept     (feat_accept),
     .feat_release    (feat_release),
+    .core_clock_was_on(core_clock_was_on),
     .feat_frame_ready(feat_frame_ready),
+    .feat_held       (feat_held),
     .feat_bands      (feat_bands),
     .err_feat_frame  (err_feat_frame)
   );
 
   mask_out u_mask_out (
-    .clk          (clk),
+    .clk          (core_clk),
     .reset        (core_reset),
     .scan_en      (scan_en),
     .mask_wr_en   (mask_wr_en),
@@ -240,14 +258,41 @@ module penticton #(
     .err_wload_range  (err_wload_range)
   );
 
+  // ROOT GATE CONTROL
+  assign link_reset = core_reset | !apb_alive_core;
+  assign frame_can_start = ctrl_enable && !config_pending && !load_open;
+
+  core_clock_control u_core_clock_control (
+    .clk              (clk),
+    .link_reset       (link_reset),
+    .feature_held     (feat_held),
+    .frame_can_start  (frame_can_start),
+    .load_busy        (load_open | wl_wr_en),
+    .control_wake     (control_toggle != control_seen),
+    .error_wake       (error_waiting),
+    .core_busy        (core_busy),
+    .core_clock_on    (core_clock_on),
+    .core_clock_was_on(core_clock_was_on)
+  );
+
+  clock_gate u_core_gate (
+    .clk        (clk),
+    .enable     (core_clock_on),
+    .test_enable(scan_en),
+    .gated_clk  (core_clk)
+  );
+
   // CORE
   datapath u_datapath (
-    .clk             (clk),
+    .clk             (core_clk),
     .reset           (core_reset),
     .scan_en         (scan_en),
     .ctrl_enable     (ctrl_enable),
     .config_pending  (config_pending),
-    .ctrl_clear      (ctrl_clear),
+    .control_toggle  (control_toggle),
+    .clear_toggle    (clear_toggle),
+    .control_seen    (control_seen),
+    .core_busy       (core_busy),
     .load_open       (load_open),
     .wl_wr_en        (wl_wr_en),
     .wl_wr_addr      (wl_wr_addr),

@@ -25,8 +25,10 @@ module register_sync (
   output logic        ctrl_enable,
   output logic [10:0] ctrl_wload_addr,
   output logic        ctrl_wload_arm,
-  output logic        ctrl_clear,
   output logic        config_pending,
+  output logic        control_toggle,       // flips on each control value, taken by the core
+  output logic        clear_toggle,         // flips on each CLEAR_STATE
+  output logic        error_waiting,
   input  logic        frame_busy,
   input  logic        clear_pending,
   input  logic [6:0]  ring_count,
@@ -146,16 +148,29 @@ module register_sync (
       ctrl_enable <= 1'b0;
       config_pending <= 1'b1;
       ctrl_wload_arm <= 1'b0;
-      ctrl_clear <= 1'b0;
     end else begin
       control_ack <= control_req_seen;
       ctrl_wload_arm <= control_new && control_kind == KIND_WLOAD_ADDR;
-      ctrl_clear <= control_new && control_kind == KIND_COMMAND && control_flag;
       if (control_new && (control_kind == KIND_CTRL || control_kind == KIND_RESEND)) begin
         ctrl_enable <= control_flag;
       end
       if (control_new && control_kind == KIND_RESEND) begin
         config_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The core may be stopped when a value arrives, so it is told by toggles that it acknowledges
+  // on its next clock edge. Only rst_n clears them, as it clears the core's copies: a toggle
+  // cleared by presetn alone would read as a new CLEAR_STATE.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      control_toggle <= 1'b0;
+      clear_toggle <= 1'b0;
+    end else if (control_new) begin
+      control_toggle <= !control_toggle;
+      if (control_kind == KIND_COMMAND && control_flag) begin
+        clear_toggle <= !clear_toggle;
       end
     end
   end
@@ -257,6 +272,8 @@ module register_sync (
       error_pending <= error_pending | error_events;
     end
   end
+
+  assign error_waiting = error_pending != 4'd0 || error_req != error_ack_seen;
 
   // The held word has no reset, so it stays stable until the APB side has taken it.
   always_ff @(posedge clk) begin
