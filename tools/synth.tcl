@@ -64,6 +64,12 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The estimate adds clock latency behind each level of clock gates, while the tree builder
+# balances every sink to one insertion delay. Behind the root gate that put one more level
+# on every core register, and lanes grew by 1,300 cells for skews that the tree never has.
+# The tree is therefore left out of the estimate: 85,580 cells against 87,153.
+set_layout_estimate -figures {latency 0}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # RESULTS
