@@ -27,6 +27,7 @@
     "rtl/weight_load.sv",
     "rtl/apb_regs.sv",
     "rtl/register_sync.sv",
+    "rtl/core_clock_control.sv",
     "rtl/penticton.sv"
   ],
   "inc": [],
