@@ -25,6 +25,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# ROOT GATE
+# The tree builder puts a root buffer between the clk pin and the root gate beside it, which
+# delays every sink by some 25 ps and takes the core's insertion past its limit. The pin drives
+# the gate and the always-on branch directly instead; both sides lose the same delay.
+set block [ord::get_db_block]
+set root [$block findInst $root_gate]
+set root_drivers {}
+foreach term [[[$root findITerm CLK] getNet] getITerms] {
+  set inst [$term getInst]
+  if {[$term isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} { lappend root_drivers [$inst getName] }
+}
+if {[llength $root_drivers] > 1} { error "root gate driven through [llength $root_drivers] buffers: $root_drivers" }
+if {[llength $root_drivers]} {
+  remove_buffers {*}$root_drivers
+  puts "root buffer $root_drivers removed"
+}
 detailed_placement
 
 # SCAN CHAINS BY LEAF

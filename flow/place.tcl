@@ -42,6 +42,32 @@ global_connect
 puts "spare modules: [join [lmap {region count} $modules { string cat $count " " $region }] {, }];\
   [llength $spare_module_cells] cells, [format %.3f [expr {double($spare_width) / $dbu}]] um wide each"
 
+# ROOT CLOCK GATE
+# The root gate stands in the top row below the clk pin, so that the pin drives it over a few
+# microns and the core's tree starts at the clock entry. The register that drives its enable
+# stands beside it, which leaves only wire on the gating check.
+set clock_pin [[$block findBTerm clk] getBBox]
+set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set clock_y [expr {[$clock_pin yMin]}]
+set root_cells [list [$block findInst $root_gate]]
+foreach inst [$block getInsts] {
+  if {[string match $root_enable [$inst getName]]} { lappend root_cells $inst }
+}
+if {[llength $root_cells] != 2 || [lindex $root_cells 0] eq "NULL"} {
+  error "root gate and its enable register not found: [llength $root_cells] cells"
+}
+foreach inst $root_cells {
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $::row_site}]
+  set spot [free_spot $clock_x $clock_y $width [expr {round($root_reach * $dbu)}]]
+  if {$spot eq ""} { error "no room for [$inst getName] within $root_reach um of the clk pin" }
+  lassign $spot x0 row_y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$x0 + $::row_site}] $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::row_obstacles $row_y [list $x0 [expr {$x0 + $width}]]
+  puts [format "%s at (%.3f, %.3f)" [$inst getName] [expr {($x0 + $::row_site) / double($dbu)}] [expr {$row_y / double($dbu)}]]
+}
+
 # TIMING-DRIVEN PLACEMENT
 # It starts from the first placement, which the scan chains follow, with ideal clocks.
 global_placement -timing_driven -skip_initial_place -density $place_density

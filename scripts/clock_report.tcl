@@ -170,6 +170,13 @@ proc spread {entries} {
 
 # CORE CLOCK
 set entries [dict get $times clk]
+if {[info exists ::env(CLOCK_SINKS)]} {
+  set sink_file [open $::env(CLOCK_SINKS) w]
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    puts $sink_file [format "%.1f %s" {*}[lrange $entry 0 1]]
+  }
+  close $sink_file
+}
 report "clk sinks" [format "%d timed (%d registers, %d of %d macros), %d untimed%s, %d on both clocks%s; %d pclk sinks apart" \
   [llength $entries] [expr {[llength $entries] - $macros_timed}] $macros_timed [llength $macro_names] [llength $untimed] \
   [expr {[llength $untimed] ? " ([shown $untimed])" : ""}] [llength $both] [expr {[llength $both] ? " ([shown $both])" : ""}] \

@@ -6,3 +6,8 @@ set repair_margin 10
 
 # Ports under case analysis in both modes.
 set case_ports {scan_en scan_mode}
+
+# ROOT CLOCK GATE
+set root_gate u_core_gate.u_icg
+set root_enable {u_core_clock_control.core_clock_on$*}
+set root_reach 6.0
