@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and every finding below was fixed in the plan
 before the RTL was written. Findings 1 to 16 came from the first review. A second review of the reset and crossing
-rules found cases 17 to 20, and their fixes replaced parts of the first answers to findings 9 and 10.
+rules found cases 17 to 20, and their fixes replaced parts of the first answers to findings 9 and 10. Findings 21
+to 24 concern release 1.2, which stops the core clock between frames, and were fixed in its plan before the RTL
+changed.
 
 Runs named ``+test=NAME`` are testbench runs. The cases they read are named in the specification, section
 Verification.
@@ -146,3 +148,38 @@ Verification.
        reception resumes after ENABLE is set again.
      - ``+test=enable_clear``: ENABLE cleared in mid-frame, a clear and a load completed, then ENABLE set and the
        frame checked against the model
+   * - 21
+     - With the core clock stopped, beats 0 to 3 of a feature frame arrive and a CTRL write then clears ENABLE. The
+       beats stay held and no frame can start, so a wake on any held beat keeps the root gate open for as long as
+       the block stays disabled. A whole frame waiting after ENABLE is cleared or after ``presetn`` alone, and a
+       load armed but never used, do the same, and the idle power stays at that of release 1.1.
+     - serious
+     - Held feature beats wake the core only while a frame can start (the core's ENABLE copy 1, CONFIG_PENDING 0,
+       no load open). Control values, CLEAR_STATE and WLOAD_ADDR wake it by a toggle that the core acknowledges on
+       its next clock edge, never by a stored level or the load arming.
+     - ``make power``: idle windows with ENABLE cleared while a partial frame is held, while a whole frame waits,
+       and with a load armed but unused, each showing the root gate closed. ``make formal-clock-control``: the
+       gate closes when no wake source is active.
+   * - 22
+     - Release 1.2 reads ID 0x4E534521, while the interface of release 1.1 gives 0x4E534511 and the plan kept every
+       register as it was.
+     - serious
+     - The REVISION value is the one register change of the release, and the interface gives the 1.2 value. The
+       frozen bench reads the expected ID from the design's package, so it stays unchanged.
+     - the frozen bench's ID read after each reset, and the hand-off check of the revision ties
+   * - 23
+     - An idle target of 2.60 mW with 0.35 mW other than leakage left no room for the leakage of the root gate, its
+       controller and the always-on tree. The power of the clock that no gate stops was given as 1.27 mW in one
+       place and 1.28 mW in another.
+     - minor
+     - The idle target is at most 2.65 mW in total. The figures give ``clk`` (1.27 mW) apart from the ``pclk``
+       domain (0.01 mW).
+     - ``make power`` on the release 1.2 layout, against an idle total of 2.65 mW with ``clk`` and the ``pclk``
+       domain given apart
+   * - 24
+     - Read literally, the limit of 80 registers on the always-on clock counts the feature buffer and the load's
+       word-pair registers, over 1,400 registers.
+     - minor
+     - The limit counts ungated registers, those whose clock pins toggle in idle. The feature and load banks sit
+       behind gates of their own and do not count.
+     - the ungated-register list of the idle power record

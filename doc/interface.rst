@@ -188,6 +188,11 @@ CTRL.ENABLE. From then on every complete feature frame starts a frame of the net
 ``feat_tready`` is low during a core reset, while CONFIG_PENDING is 1, while the core's copy of ENABLE is 0, while a
 weight load is open, and while the buffer holds a complete frame that the input projection has not finished reading.
 
+Between frames the block stops ``clk`` to all of its logic but the register side and the stream inputs
+(specification, section Always-on part and core). No port or register shows whether that clock runs. A beat offered
+while it is stopped is taken by registers that stay on ``clk``, so ``feat_tready`` and ``wload_tready`` keep the
+levels that this document gives, both high while the block is enabled and idle.
+
 Feature stream errors
 ---------------------
 
@@ -264,7 +269,7 @@ with no effect. The access timing and the order of events follow below.
    * - 0x000
      - ID
      - RO
-     - 0x4E534511
+     - 0x4E534521
      - [31:8] DEVICE, 0x4E5345 in every release.
        [7:0] REVISION, the release, set in metal (see Identification).
    * - 0x004
@@ -325,8 +330,9 @@ Identification
 
 ID is a constant. DEVICE is built in the base layers. Each bit of REVISION comes from a pair of tie cells placed side
 by side in the base layers, one tied high and one tied low, and only one of the pair is wired to the read path. A
-metal-only change moves that wire to the other tie, so REVISION can change without a new base. The upper nibble of
-REVISION is the base release and the lower nibble the metal revision.
+metal-only change moves that wire to the other tie, so REVISION can change without a new base. The upper four bits
+of REVISION number the base, and the lower four number the metal revision of that base, counted from 1. Release 1.1
+is base 1 and reads 0x11, its trial ECO reads 0x12, and release 1.2 is base 2 and reads 0x21.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +350,14 @@ REVISION is the base release and the lower nibble the metal revision.
      - DEVICE, and a high and a low tie for each REVISION bit
      - REVISION 0x11
      - 0x4E534511
-   * - metal-only change on the 1.1 base
+   * - trial ECO on the 1.1 base
      - unchanged
-     - REVISION only (0x12, for example)
+     - REVISION only, 0x12
      - 0x4E534512
+   * - 1.2
+     - DEVICE, and a high and a low tie for each REVISION bit
+     - REVISION 0x21
+     - 0x4E534521
 
 Access timing
 -------------

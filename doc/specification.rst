@@ -57,6 +57,9 @@ cycle, while the next independent pass runs.
    * - Registers
      - ``apb_regs``, ``register_sync``
      - APB registers in the ``pclk`` domain and the handshakes to the core
+   * - Root clock control
+     - ``core_clock_control``
+     - ``core_clock_on`` with its idle and reset counters, which drive the root gate ``u_core_gate``
    * - Wrappers
      - ``sram_weight``, ``sram_ring``, ``clock_gate``, ``sync_cell``, ``reset_sync``, ``test_clock_mux``
      - every macro, clock gate, synchronizer and test clock mux
@@ -462,22 +465,26 @@ internal reset only through a gate that ``scan_mode`` = 0 blocks.
 * Every ready and valid output is ANDed with the inverse of the synchronized reset, so the ports and the logic enter
   reset on the same clock edge.
 * Every clock gate is held open while its domain's reset is asserted, so that the reset reaches flops behind gates
-  that were closed between frames.
+  that were closed between frames. The root gate of the core clock opens one cycle after either reset is seen in
+  ``clk`` and stays open for 16 cycles after both have ended (section Always-on part and core). The gate of the
+  status snapshot is the exception. Its register has no reset, and the gate stays closed while either reset is seen in
+  ``clk``, so that a read completing then still finds a stable snapshot.
 * Each pin is also carried to the other domain through a ``sync_cell`` whose first stage samples the raw pin.
 * No reset writes a macro, so weights and ring contents survive.
 
 Core reset alone
    ``rst_n`` clears the sequencer, both hidden states, the ring pointer and count, the feature buffer, the mask
    staging register, the weight load state and its arming, the stream handshakes, the counters, the core's copies of
-   the control values and the core ends of all handshakes. When it is released the core sets ``config_pending``,
-   and ``feat_tready`` and ``wload_tready`` stay low until the register side has resent ENABLE and WLOAD_ADDR. The
-   resend does not arm a load.
+   the control values with the control and clear toggles and their acknowledges, and the core ends of all
+   handshakes. When it is released the core sets ``config_pending``, and ``feat_tready`` and ``wload_tready`` stay
+   low until the register side has resent ENABLE and WLOAD_ADDR. The resend does not arm a load.
 
 Register reset alone
    ``presetn`` clears CTRL, WLOAD_ADDR and ERRORS and the ``pclk`` ends of every handshake. The core sees it through
    its ``sync_cell`` and then drops its copy of ENABLE (a frame in progress finishes and no new one starts), clears
    its ends of the handshakes and the load arming, and sets ``config_pending`` until the resend. A load that is
-   already open runs on to its ``wload_tlast``.
+   already open runs on to its ``wload_tlast``. The root gate opens as for ``rst_n``, but the control and clear
+   toggles keep their values.
 
 Both resets
    Each does its own part, in either order and with any overlap. The register side resends the control values
@@ -502,8 +509,9 @@ Both resets must be asserted for at least 60 ns (6 ``pclk`` cycles). The slower 
    * - minimum assertion of ``rst_n`` and of ``presetn``
      - 60 ns
 
-The core's own chain needs 3 ``clk`` cycles (2.9 ns) and every core flop clears in one cycle of the synchronized
-reset with the gates open, so the ``clk`` side is covered many times over.
+The core's own chain needs 3 ``clk`` cycles (2.9 ns). The root gate opens one cycle after the synchronized reset
+asserts, and every core flop then clears in one cycle with the gates open, so the ``clk`` side needs 5 cycles
+(4.8 ns) and is covered many times over.
 
 Clock domain crossings
 ======================
@@ -570,6 +578,162 @@ the ports in the interface specification.
 We size every stage for about 10 to 12 gate levels at SS. A 32-bit adder fits one cycle, an 8 x 8 multiplier with its
 register fits one cycle, and a 32 x 16 multiply and a BF16 add take two.
 
+Always-on part and core
+=======================
+
+Release 1.2 stops the core clock between frames. A frame takes 1,727 cycles of a 4 ms hop. In release 1.1 every
+unit gate was closed for the rest of the hop, yet the trunk of ``clk`` up to the gates and the 344 registers that no
+gate stops drew 1.27 mW of the 3.52 mW idle power (record Idle power of release 1.1). A root gate,
+``u_core_gate``, now stops the clock of everything that has no work between frames, so that only a small always-on
+part of the tree runs then.
+
+Both parts run on ``clk`` from one tree. The rest of this document and the interface specification use "core" for
+the whole ``clk`` domain, as in the core reset and the core's copies of the control values. In this section the
+core is only the part behind the root gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Part
+     - Clock
+     - Units
+   * - always-on
+     - ``clk``
+     - ``u_core_reset_sync`` and ``u_apb_alive_sync``, the ``clk`` side of ``register_sync`` (the three handshakes
+       with their synchronizers, the copies of ENABLE, CONFIG_PENDING and the load arming, the control and clear
+       toggles and the error channel), ``feature_in`` with the feature buffer, ``weight_load`` with its beat banks,
+       and ``u_core_clock_control``
+   * - core
+     - ``core_clk``, from ``u_core_gate``
+     - ``u_datapath`` (sequencer, weight store, key and value ring, activation and hidden-state registers, lanes,
+       score unit and gate unit, with the 16 macros) and ``u_mask_out``
+
+The unit and bank gates of release 1.1 keep their places, behind the root gate in the core and on ``clk`` in the
+always-on part. The ``pclk`` domain is unchanged.
+
+Root gate and its controller
+----------------------------
+
+``u_core_gate`` is a ``clock_gate`` with ``clk`` on its clock input, ``core_clock_on`` on its enable and ``scan_en``
+on its test enable, and its output is ``core_clk``. ``core_clock_on`` is a register of ``u_core_clock_control``. Any
+active wake source sets it, and it clears after ``CORE_IDLE_CYCLES`` (8, in ``penticton_pkg``) consecutive cycles
+with no source active.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Wake source
+     - Active while
+   * - reset
+     - either reset is seen in ``clk``, and for ``CORE_RESET_CYCLES`` (16) cycles after both have ended
+   * - feature beats
+     - ``feature_in`` holds beats of a partial frame or a complete frame, and a frame can start. That needs the
+       core's ENABLE copy at 1, CONFIG_PENDING at 0 and no weight load open.
+   * - weight load
+     - a load is open, or a word pair is being written (``wl_wr_en``)
+   * - control value
+     - ``control_toggle`` differs from its acknowledge ``control_seen``
+   * - error word
+     - an error event is pending on the ``clk`` side, or the error word waits for its acknowledge from ``pclk``
+   * - core busy
+     - ``core_busy`` is 1
+
+``core_busy`` is a core register that holds the OR of a frame in progress, a pending clear, a mask frame staged
+and not yet sent, a key or value write to the ring, and the enables of the frame gate and of the lanes, score and
+gate-unit gates. It keeps its last value while the core is stopped, and that value is 0, because the gate closes
+only after eight quiet cycles in which the core ran.
+
+Beats held while no frame can start do not count. Otherwise ENABLE cleared after beat 3 of a frame, a complete frame
+left waiting after ENABLE is cleared or after ``presetn`` alone, or a frame held during a load would keep the core
+clock running for as long as the block stays that way. For the same reason a stored control value and the load
+arming are not sources. An armed load wakes the core only once its packet opens.
+
+Control values reach the core as toggles. ``register_sync`` flips ``control_toggle`` on every control value that it
+applies (CTRL, COMMAND, WLOAD_ADDR and the resend) and ``clear_toggle`` on every CLEAR_STATE. The core copies them
+into ``control_seen`` and ``clear_seen`` on its next clock edge, and the sequencer takes a clear in the one core
+cycle in which ``clear_toggle`` and ``clear_seen`` differ. Only ``rst_n`` clears the toggles and their
+acknowledges, because a toggle cleared by ``presetn`` alone would read as a new CLEAR_STATE.
+
+The controller has one cycle of delay to ``core_clock_on`` and the gate one more:
+
+* A source that is active in cycle t sets ``core_clock_on`` at the end of t. The ICG latches its enable while
+  ``clk`` is low, so the core's first clock edge is the one that ends cycle t + 1.
+* A feature frame wakes the core from the cycle after its first beat is taken. The core runs well before the frame
+  is complete, and the frame starts in the same cycle as in release 1.1.
+* A load is open from the cycle after its first beat, so ``core_clock_on`` is 1 from the second cycle after that
+  beat. The first write strobe follows the fourth beat, two cycles later at the earliest.
+* ``core_clock_on`` clears at the end of the eighth consecutive cycle with no source active. The core takes an edge
+  at the end of each of those cycles, which covers the one cycle by which ``core_busy`` lags the core.
+
+Signals between the two parts
+-----------------------------
+
+Both parts run on one clock from one tree, so no signal between them needs a synchronizer. The core, though, misses
+every edge while its clock is stopped, and its registers then hold their values.
+
+* Into the core go levels (the ENABLE copy, CONFIG_PENDING, the open load, the feature buffer with its frame-ready
+  flag, the weight address and data) and the two toggles, which stay until the core has acknowledged them.
+* The weight write strobe ``wl_wr_en`` is the one single-cycle signal into the core. It is made only in cycles with
+  ``core_clock_on`` at 1, as the timing above gives, and a formal proof of the controller shows it (section
+  Verification).
+* Out of the core come levels that the always-on part may read at any time, such as ``frame_busy``,
+  ``core_busy``, ``control_seen`` and the status fields. A single-cycle pulse from the core is read only together
+  with ``core_clock_was_on``, which is ``core_clock_on`` delayed by one cycle and so is 1 when the core took an edge
+  at the start of the cycle. The frame release ``feat_release``, which frees the feature buffer, is the one such
+  pulse.
+* A status read needs no wake. The snapshot is taken on ``clk``, and the core registers that it reads are static
+  while the core is stopped.
+* The mask stream is driven from the core. ``core_busy`` keeps the core awake while a mask frame is staged or being
+  sent, so ``mask_tvalid`` is low whenever the core clock is stopped.
+
+No port or register shows whether the core clock runs. A stream beat offered while it is stopped is taken by the
+always-on part, as at any other time.
+
+Reset and scan
+--------------
+
+* Either reset as seen in ``clk`` (the synchronized ``rst_n``, or ``presetn`` through its ``sync_cell``) sets
+  ``core_clock_on`` and loads the reset counter with 16. The root gate opens from the second cycle of the reset,
+  so the core's synchronous resets act with the unit gates held open. The counter is a wake source for 16 cycles
+  after both resets have ended, so the gate stays open for at least 24 cycles after the reset.
+* ``core_clock_was_on`` needs no reset, since it only follows ``core_clock_on``.
+* In ``shift``, ``scan_en`` opens the root gate as it opens the other gates. The controller's registers are ordinary
+  scan flops on the chains, and the 16 chains stay within 10% of each other.
+
+Budgets
+-------
+
+The root gate must bring the idle power down without slowing the frame. The figures are at TT on the routed
+layout, from ``make power`` (section Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1 (run V)
+     - Release 1.2 target
+   * - idle power
+     - 3.52 mW
+     - at most 2.65 mW
+   * - idle power other than leakage
+     - 1.28 mW (``clk`` 1.27 mW, ``pclk`` domain 0.01 mW)
+     - at most 0.35 mW
+   * - registers on ``clk`` whose clock pins toggle in idle
+     - 344
+     - at most 80
+   * - frame cycles
+     - 1,727
+     - 1,727, unchanged, and at most 1,800
+
+The total leaves 2.30 mW for leakage, 0.06 mW above the 2.24 mW of release 1.1, for the root gate, its controller
+and the always-on tree. The limit of 80 counts registers with no gate on their clock path, since only their clock
+pins toggle in idle. The feature buffer and the load's beat banks sit behind gates of their own and do not count.
+The RTL leaves 52 such registers on ``clk``: 26 on the ``clk`` side of ``register_sync`` and in the two reset
+synchronizers, 16 in ``feature_in`` and ``weight_load``, and 10 in the controller.
+
 Test and clock gating
 =====================
 
@@ -585,7 +749,8 @@ Test and clock gating
   17,459 hold cells at 10,878 hops (run N).
 * In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) the ``pclk`` flops take ``clk`` through ``test_clock_mux``, so
   every chain runs on one clock and needs no lockup latch.
-* Clock gates are ICG cells behind ``clock_gate`` with the test enable on ``scan_en``. A frame gate stops the datapath
+* Clock gates are ICG cells behind ``clock_gate`` with the test enable on ``scan_en``. The root gate ``u_core_gate``
+  stops the whole core between frames (section Always-on part and core). Behind it a frame gate stops the datapath
   between frames, and unit gates stop the lanes, the score unit, the gate unit and each macro when idle.
 * Register banks of 8 bits or more with an enable are clock-gated rather than muxed, because SDFH has no enable and a
   hold mux would double the cells of every bank.
@@ -629,6 +794,10 @@ Release 1.1 changed the frozen RTL once. The base layers of release 1.0 had no s
 metal-only change could set, so the low byte of the ID register now comes from eight tie pairs (interface
 specification, section Identification). The change adds 16 tie cells and 22 gates of read logic (85,485 cells
 synthesized, against 85,447), and the outline stays as above.
+
+Release 1.2 changes the frozen RTL a second time. It stops the core clock between frames (section Always-on part
+and core), for the idle power of record Idle power of release 1.1. The synthesized cell count must stay within 1%
+of the 85,485 of release 1.1, so the outline stays as above.
 
 The macros fill 47% of the core. Clock tree, hold and repair cells add about 5 points of utilization after
 synthesis, and taps and padding are not counted.
@@ -748,9 +917,17 @@ one row next to the gate that reads them, so that a metal change moves the read 
 Clock tree and the product rules
 ================================
 
-``clk`` enters at the north corridor. Its trunk runs on M7 down the corridor and on M6 along the band centre, with
-taps toward the macro channels and the lane groups, and the clock gates sit at the taps. Insertion delay is at most
-380 ps and skew at most 60 ps over every register and macro clock pin, at every timed corner.
+``clk`` enters at the north corridor. The root gate ``u_core_gate`` sits at the clock entry with ``core_clock_on``
+placed beside it, and the always-on sinks take ``clk`` from ahead of it. The core's trunk runs on M7 down the
+corridor and on M6 along the band centre, with taps toward the macro channels and the lane groups, and the clock
+gates sit at the taps. Insertion delay is at most 380 ps and skew at most 60 ps over every register and macro clock
+pin, behind the root gate or not, at SS, TT and FF. The root gate's own delay counts, so the always-on sinks are
+balanced with the core's.
+
+The path from ``core_clock_on`` to the root gate's enable is timed as a clock gating check in ``func`` at every
+corner, with no exception. The gate's clock pin is near the root and the register's clock pin is balanced with the
+other sinks, up to 380 ps later, so the path keeps about half of the 952 ps period and nothing but wire may lie
+between them.
 
 Each macro's clock pin is reached through its own gate and one buffer, against four to six stages for a register,
 so after routing the macros come out up to 25 ps early. The route stage gives every macro that is earlier than all
@@ -765,8 +942,8 @@ database, and each is held to M6 and M7.
    * - Rule
      - How the block meets it
    * - clock trunks
-     - every core-clock net that drives only buffers or clock gates routes on M6 and M7 with double spacing, apart
-       from pin access
+     - every core-clock net that drives only buffers or clock gates, the root gate's output net and the always-on
+       trunk included, routes on M6 and M7 with double spacing, apart from pin access
    * - padding
      - one placement site on each side of every scan flop, every clock gate and every cell with five or more signal
        pins (such as FAx1), set before global placement
@@ -848,3 +1025,27 @@ than 2.3% of its outputs, and the masks have a spread of 44 LSB with 0.3% at eac
      - 0
      - biases that only fit through the bias shift, gates driven to their limits, an accumulator that wraps, and
        exponentials that underflow
+
+Root clock gate
+---------------
+
+The testbench of release 1.1 is frozen for release 1.2 and must pass unchanged. It reads the expected ID from
+``penticton_pkg``, so the new REVISION needs no change to it. The root gate and its controller are covered by the
+runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it must show
+   * - ``make formal-clock-control``
+     - a complete proof, not a bounded run, of two properties of the controller in the block. ``wl_wr_en`` is 1
+       only while ``core_clock_on`` is 1, and ``core_clock_on`` is 0 after ``CORE_IDLE_CYCLES`` consecutive cycles
+       with no wake source active.
+   * - ``make power``, idle window
+     - the root gate closed, the figures of section Budgets with ``clk`` apart from the ``pclk`` domain, and the
+       list of registers on ``clk`` whose clock pins toggle
+   * - ``make power``, idle windows with ENABLE cleared while a partial frame is held, while a whole frame waits, and
+       with a load armed but unused
+     - the root gate closed in each window
