@@ -209,11 +209,12 @@ check-rules: $(FINAL_DEF)
 check-rules-selftest: $(FINAL_DEF)
 	ROUTED_DEF=$< RULES_WORK=$(CHECKS)/rules bash tests/checks/rules.sh
 
-# Power at TT on the finished layout in two windows, frames back to back and idle between frames,
-# from the routed netlist's simulated activity, with the frame energy and the average over a 4 ms hop.
+# Power at TT on the finished layout in five windows, frames back to back and four idle cases (between
+# frames, ENABLE cleared with a partial frame held, ENABLE cleared with a whole frame waiting, a load
+# armed and unused), from the routed netlist's simulated activity, with the frame energy and the average
+# over a 4 ms hop. Every idle window must find the root gate closed and meet the release's idle budgets.
 # The frame window is compared with the last sign-off run's power figure on the same layout. About
-# 11 minutes with both windows side by side beside other work, outside CI (record Idle power of
-# release 1.1).
+# 8 minutes with three windows side by side, outside CI.
 POWER_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: power power-selftest
 power: $(FINAL_DEF)
@@ -221,7 +222,8 @@ power: $(FINAL_DEF)
 	  --spef $(FINAL_DIR)/$(DESIGN).spef --work $(CHECKS)/power --threads 2 \
 	  --signoff-report $(POWER_SIGNOFF_REPORT) --commit $$(git rev-parse --short HEAD)
 
-# The idle window on the design and with the frame gate held open, which must fail.
+# The idle window on the design, with the root gate held open, and with the root and frame gates held
+# open; each of the last two must fail.
 power-selftest: $(FINAL_DEF)
 	FINAL_DIR=$(FINAL_DIR) POWER_WORK=$(CHECKS)/power_selftest bash tests/checks/power.sh
 

@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 import tomllib
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -21,10 +22,18 @@ CLOCK_PERIOD_NS = 0.952
 HOP_NS = 4.0e6
 MIN_IDLE_NS = 2000.0
 MIN_IDLE_GAP = 200
+IDLE_WINDOWS = ["idle", "idle_partial", "idle_waiting", "idle_armed"]
+WINDOWS = ["frame", *IDLE_WINDOWS]
 # Every pin of the routed netlist is in the activity file, so anything short of all of them means
 # that names were lost or that the file came from another netlist.
 MIN_ANNOTATED = 0.999
 SIGNOFF_AGREEMENT = 0.05
+
+# BUDGETS
+# Every idle window, at TT.
+IDLE_TOTAL_MW = 2.65
+IDLE_NON_LEAKAGE_MW = 0.35
+MAX_TOGGLING_REGISTERS = 80
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)?\s*\)")
@@ -36,6 +45,8 @@ MACRO = re.compile(r"^fakeram7_")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
 ANNOTATION_ROW = re.compile(r"^(\w+)\s+(\d+)$")
+ROOT_GATE = "u_core_gate.u_icg"
+ROOT_ENABLE = re.compile(r"^u_core_clock_control\.core_clock_on\b")
 
 # UNITS
 # The first matching prefix of the instance name gives the unit.
@@ -57,10 +68,12 @@ UNIT_PREFIXES = [
     ("u_core_alive_sync.", "register side"),
     ("u_apb_alive_sync.", "register side"),
     ("u_test_clock_mux.", "register side"),
+    ("u_core_clock_control.", "root gate control"),
     ("spare_", "spares"),
 ]
-UNITS = ["lanes", "score unit", "gate unit", "sequencer", "stores", "interfaces", "register side", "top level",
-         "spares"]
+UNITS = ["lanes", "score unit", "gate unit", "sequencer", "stores", "interfaces", "register side",
+         "root gate control", "top level", "spares"]
+CLOCK_ROWS = ["always-on clock tree", "root gate", "core trunk above the unit gates", "clock below the unit gates"]
 PORT_UNITS = [("feat_", "interfaces"), ("mask_", "interfaces"), ("wload_", "interfaces"), ("apb_", "register side"),
               ("scan_", "top level"), ("rst_n", "top level"), ("presetn", "top level"), ("clk", "top level"),
               ("pclk", "top level")]
@@ -222,15 +235,14 @@ def pclk_logic(netlist, sinks, clock_cells, gates):
 
 
 # RUNS
-def run_simulation(work, window, options, define):
+def run_simulation(work, window, options, defines):
     template = os.environ.get("SIM_COMMAND")
     if not template:
         raise CheckError("SIM_COMMAND is not set (the simulator's command from tools/)")
     work.mkdir(parents=True, exist_ok=True)
     files = work / "power.f"
     lines = [str(path) for path in [MODELS, *MACRO_MODELS, Path(options.netlist).resolve(), BENCH]]
-    if define:
-        lines.insert(0, f"+define+{define}")
+    lines[:0] = [f"+define+{define}" for define in defines]
     files.write_text("\n".join(lines) + "\n")
     vcd = work / f"{window}.vcd"
     vcd.unlink(missing_ok=True)
@@ -261,6 +273,51 @@ def run_session(work, window, vcd, options):
 
 
 # REPORTS
+def read_pin_changes(path, wanted):
+    """Value at the window's start and number of changes in it of each wanted pin, as instance/pin."""
+    codes = {}
+    scopes = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("$scope"):
+                scopes.append(line.split()[2])
+            elif line.startswith("$upscope"):
+                scopes.pop()
+            elif line.startswith("$var"):
+                fields = line.split()
+                # Scopes below sim_power_tb.dut, where a netlist instance keeps its dotted name.
+                key = ".".join(scopes[2:]) + "/" + fields[4]
+                if key in wanted:
+                    codes.setdefault(fields[3], []).append(key)
+            elif line.startswith("$enddefinitions"):
+                break
+        else:
+            raise CheckError(f"{path} ends in its header")
+        start = {}
+        changes = Counter()
+        in_dumpvars = False
+        for number, line in enumerate(handle, 1):
+            first = line[:1]
+            if first in ("#", "\n", ""):
+                continue
+            if first == "$":
+                in_dumpvars = line.startswith("$dumpvars")
+                continue
+            if first in "01xzXZ":
+                value, code = first, line[1:].strip()
+            elif first in "bBrR" and len(line.split()) == 2:
+                value, code = line[1:].split()
+            else:
+                raise CheckError(f"unparsed line {number} after the header of {path}: {line!r}")
+            if code not in codes:
+                continue
+            if in_dumpvars:
+                start[code] = value
+            else:
+                changes[code] += 1
+    return {key: (start.get(code), changes[code]) for code, keys in codes.items() for key in keys}
+
+
 def read_annotation(path):
     counts = {}
     for line in Path(path).read_text().splitlines():
@@ -312,6 +369,15 @@ def read_instances(path, netlist):
     return powers
 
 
+def clock_row(gate):
+    """Row of the clock network behind a gate, or before every gate."""
+    if gate is None:
+        return "always-on clock tree"
+    if gate == ROOT_GATE:
+        return "core trunk above the unit gates"
+    return "clock below the unit gates"
+
+
 def classify(netlist):
     clock_cells, sinks, gates, used_as_data = trace_clocks(netlist)
     pclk_cells = pclk_logic(netlist, sinks, clock_cells, gates)
@@ -325,16 +391,16 @@ def classify(netlist):
             if domain == "pclk":
                 rows[name] = ("pclk domain", "pclk domain")
             else:
-                side = "clock above the gates" if gate is None else "clock below the gates"
-                rows[name] = (side, side)
+                rows[name] = (clock_row(gate), clock_row(gate))
         elif name in gates:
             domain, gate = gates[name]
             if domain == "pclk":
                 rows[name] = ("pclk domain", "pclk domain")
+            elif name == ROOT_GATE:
+                rows[name] = ("root gate", clock_row(name))
             else:
                 # The gate's own clock pin counts with the net that feeds it, its output net below it.
-                above = "clock above the gates" if gate is None else "clock below the gates"
-                rows[name] = (above, "clock below the gates")
+                rows[name] = (clock_row(gate), clock_row(name))
         elif name in sinks and sinks[name][0] == "pclk":
             rows[name] = ("pclk domain", "pclk domain")
         elif name in pclk_cells:
@@ -392,11 +458,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--windows", default="frame,idle")
+    parser.add_argument("--windows", default=",".join(WINDOWS))
+    parser.add_argument("--jobs", type=int, default=3, help="windows run side by side")
     parser.add_argument("--frames", type=int, default=4)
     parser.add_argument("--idle-cycles", type=int, default=2304)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--define", default="", help="a bench define, for bad inputs")
+    parser.add_argument("--define", action="append", default=[], help="a bench define, for bad inputs")
     parser.add_argument("--vcd", action="append", default=[], help="WINDOW=FILE: take this activity file")
     parser.add_argument("--signoff-report", help="report.json of a sign-off run on the same layout")
     parser.add_argument("--commit", default="")
@@ -413,7 +480,7 @@ def main():
 
     def verdict(item, text, ok):
         nonlocal failures, passes
-        line(f"{item:<30} {text} {'PASS' if ok else 'FAIL'}")
+        line(f"{item:<32} {text} {'PASS' if ok else 'FAIL'}")
         if ok:
             passes += 1
         else:
@@ -426,10 +493,11 @@ def main():
 
     windows = [window for window in options.windows.split(",") if window]
     given = dict(item.split("=", 1) for item in options.vcd)
-    if not windows or any(window not in ("frame", "idle") for window in windows):
-        line(f"windows {options.windows!r}: only frame and idle exist")
+    if not windows or any(window not in WINDOWS for window in windows) or len(set(windows)) != len(windows):
+        line(f"windows {options.windows!r}: each of {', '.join(WINDOWS)} at most once")
         failures += 1
         finish()
+    idle_windows = [window for window in windows if window in IDLE_WINDOWS]
 
     # STRUCTURE
     try:
@@ -439,9 +507,27 @@ def main():
         verdict("netlist", str(error), False)
         finish()
     core_gates = [gate for gate, (domain, _) in gates.items() if domain == "core"]
+    clk_registers = sorted(name for name, (domain, _) in sinks.items()
+                           if domain == "core" and REGISTER.match(netlist.master[name]))
+    root_register = next((name for name in sorted(netlist.master)
+                          if ROOT_ENABLE.match(name) and REGISTER.match(netlist.master[name])), None)
+    root_output = None
+    if root_register:
+        root_output = "QN" if "QN" in netlist.pins[root_register] else "Q"
+    watched = {f"{name}/CLK" for name in clk_registers} | {f"{ROOT_GATE}/GCLK", f"{ROOT_GATE}/ENA"}
+    if root_register:
+        watched.add(f"{root_register}/{root_output}")
     line(f"layout {options.def_file}" + (f", scripts at commit {options.commit}" if options.commit else ""))
     line(f"clock network: {len(clock_cells)} repeaters, {len(gates)} clock gates "
          f"({len(core_gates)} on clk, {len(gates) - len(core_gates)} on pclk), {len(sinks)} sinks")
+    if ROOT_GATE in gates:
+        behind_root = sum(1 for _, gate in clock_cells.values() if gate == ROOT_GATE)
+        line(f"root gate {ROOT_GATE}: {behind_root} repeaters, "
+             f"{sum(1 for _, gate in gates.values() if gate == ROOT_GATE)} clock gates and "
+             f"{sum(1 for name in clk_registers if sinks[name][1] == ROOT_GATE)} registers directly behind it, "
+             f"enable from {gate_enable_source(netlist, ROOT_GATE)}")
+    else:
+        line(f"root gate {ROOT_GATE}: not in the netlist")
     verdict("clock used as data", f"{len(used_as_data)} pins" + (f", such as {used_as_data[0]}" if used_as_data else ""),
             not used_as_data)
 
@@ -454,15 +540,16 @@ def main():
             vcd, text = Path(given[window]).resolve(), ""
         else:
             vcd, text = run_simulation(window_work, window, options, options.define)
+        pins = read_pin_changes(vcd, watched) if window in IDLE_WINDOWS else {}
         out = run_session(window_work, window, vcd, options)
-        return window, text, out
+        return window, text, out, pins
 
-    with ThreadPoolExecutor(max_workers=len(windows)) as pool:
+    with ThreadPoolExecutor(max_workers=max(1, min(options.jobs, len(windows)))) as pool:
         futures = [pool.submit(run_window, window) for window in windows]
         for future in futures:
             try:
-                window, text, out = future.result()
-                results[window] = (text, out)
+                window, text, out, pins = future.result()
+                results[window] = (text, out, pins)
             except (CheckError, OSError) as error:
                 verdict("run", str(error), False)
     if len(results) != len(windows):
@@ -470,7 +557,7 @@ def main():
 
     figures = {}
     for window in windows:
-        text, out = results[window]
+        text, out, pins = results[window]
         try:
             annotation = read_annotation(out / "annotation.txt")
             design = read_design_power(out / "design_power.txt")
@@ -494,68 +581,127 @@ def main():
             length_ns = 0.0
         dynamic, leakage = window_figures(powers, rows)
         figures[window] = {"total": design_total, "dynamic": dynamic, "leakage": leakage, "length_ns": length_ns,
-                           "powers": powers, "text": text}
+                           "powers": powers, "text": text,
+                           "non_leakage": sum(internal + switching for internal, switching, _ in powers.values())}
 
-        if window == "idle" and text:
+        if window == "frame":
+            if text:
+                intervals = [int(value) for value in re.findall(r"POWER FRAME_INTERVAL \d+ cycles (\d+)", text)]
+                figures[window]["intervals"] = intervals
+                verdict("frame window", f"{len(intervals)} frame intervals of {sorted(set(intervals))} cycles, "
+                        f"{length_ns:.1f} ns", len(intervals) == options.frames and all(0 < v <= 1800 for v in intervals))
+            continue
+
+        # IDLE WINDOW
+        if text:
             gap = re.search(r"POWER IDLE_GAP cycles (\d+)", text)
-            verdict("idle window", f"{length_ns:.1f} ns (at least {MIN_IDLE_NS:.0f}), "
-                    f"{gap.group(1) if gap else 'no'} cycles after the last mask beat (at least {MIN_IDLE_GAP})",
+            verdict(f"{window} window", f"{length_ns:.1f} ns (at least {MIN_IDLE_NS:.0f}), "
+                    f"{gap.group(1) if gap else 'no'} cycles after the last beat or register access "
+                    f"(at least {MIN_IDLE_GAP})",
                     length_ns >= MIN_IDLE_NS and gap is not None and int(gap.group(1)) >= MIN_IDLE_GAP)
-        if window == "frame" and text:
-            intervals = [int(value) for value in re.findall(r"POWER FRAME_INTERVAL \d+ cycles (\d+)", text)]
-            figures[window]["intervals"] = intervals
-            verdict("frame window", f"{len(intervals)} frame intervals of {sorted(set(intervals))} cycles, "
-                    f"{length_ns:.1f} ns", len(intervals) == options.frames and all(0 < v <= 1800 for v in intervals))
 
-    if failures or set(figures) != set(windows):
-        finish()
+        # root gate
+        def held(key, off):
+            start, changes = pins[key]
+            return start == off and changes == 0, f"{start} with {changes} changes"
 
-    # IDLE CLOCK GATES
-    if "idle" in figures:
-        powers = figures["idle"]["powers"]
+        if ROOT_GATE not in gates:
+            verdict(f"{window} root gate", f"{ROOT_GATE} is not in the netlist", False)
+        elif root_register is None:
+            verdict(f"{window} root gate", f"{ROOT_GATE}: no core_clock_on register in the netlist", False)
+        elif any(key not in pins for key in (f"{ROOT_GATE}/GCLK", f"{ROOT_GATE}/ENA", f"{root_register}/{root_output}")):
+            verdict(f"{window} root gate", f"{ROOT_GATE}: GCLK, ENA or {root_register}/{root_output} is not in the "
+                    "activity file", False)
+        else:
+            clock_changes = pins[f"{ROOT_GATE}/GCLK"][1]
+            enable_low, enable_text = held(f"{ROOT_GATE}/ENA", "0")
+            register_low, register_text = held(f"{root_register}/{root_output}", "1" if root_output == "QN" else "0")
+            verdict(f"{window} root gate", f"{ROOT_GATE}: {clock_changes} changes on GCLK, ENA {enable_text}, "
+                    f"core_clock_on {root_output} {register_text}", clock_changes == 0 and enable_low and register_low)
+            figures[window]["root_gate"] = {"gclk_changes": clock_changes, "enable": enable_text,
+                                            "core_clock_on": f"{root_output} {register_text}"}
+
+        # unit gates
         open_gates = sorted(gate for gate in gates if powers[gate][1] > 0.0)
         datapath_open = [gate for gate in open_gates if gate.startswith("u_datapath.")]
-        line(f"clock gates passing clk or pclk in the idle window: {len(open_gates)} of {len(gates)}")
+        line(f"clock gates passing clk or pclk in {window}: {len(open_gates)} of {len(gates)}")
         for gate in open_gates:
             line(f"  {gate} ({gates[gate][0]}) {1e9 * powers[gate][1]:.2f} nW on its output")
-        verdict("datapath gates idle", f"{len(datapath_open)} datapath clock gates pass the clock"
+        verdict(f"{window} datapath gates", f"{len(datapath_open)} datapath clock gates pass the clock"
                 + (f", such as {datapath_open[0]}" if datapath_open else ""), not datapath_open)
         still = [name for name, (domain, gate) in clock_cells.items()
                  if gate is not None and powers[gate][1] == 0.0 and powers[name][0] + powers[name][1] > 0.0]
-        verdict("still clock behind gates", f"{len(still)} repeaters behind a closed gate carry dynamic power"
+        verdict(f"{window} still clock", f"{len(still)} repeaters behind a closed gate carry dynamic power"
                 + (f", such as {still[0]}" if still else ""), not still)
 
+        # budgets
+        pclk_mw = 1e3 * dynamic.get("pclk domain", 0.0)
+        non_leakage_mw = 1e3 * figures[window]["non_leakage"]
+        verdict(f"{window} total", f"{1e3 * design_total:.4f} mW (at most {IDLE_TOTAL_MW})",
+                1e3 * design_total <= IDLE_TOTAL_MW)
+        verdict(f"{window} non-leakage", f"{non_leakage_mw:.4f} mW, clk {non_leakage_mw - pclk_mw:.4f} and pclk "
+                f"{pclk_mw:.4f} (at most {IDLE_NON_LEAKAGE_MW})", non_leakage_mw <= IDLE_NON_LEAKAGE_MW)
+        unread = [name for name in clk_registers if f"{name}/CLK" not in pins]
+        toggling = [name for name in clk_registers if f"{name}/CLK" in pins and pins[f"{name}/CLK"][1] > 0]
+        by_unit = Counter(rows[name][0] for name in toggling)
+        figures[window]["toggling"] = toggling
+        figures[window]["toggling_mw"] = 1e3 * sum(powers[name][0] + powers[name][1] for name in toggling)
+        units_text = ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items())) or "none"
+        if unread:
+            verdict(f"{window} ungated registers", f"{len(unread)} clk registers have no clock pin in the activity "
+                    f"file, such as {unread[0]}", False)
+        else:
+            verdict(f"{window} ungated registers", f"{len(toggling)} registers on clk with a toggling clock pin "
+                    f"(at most {MAX_TOGGLING_REGISTERS}): {units_text}", len(toggling) <= MAX_TOGGLING_REGISTERS)
+
+    if set(figures) != set(windows):
+        finish()
+
     # TABLE
-    order = ["clock above the gates", "clock below the gates", *UNITS, "physical", "other", "pclk domain", "macros"]
+    order = [*CLOCK_ROWS, *UNITS, "physical", "other", "pclk domain", "macros"]
     line()
-    line(f"{'power at TT (mW)':<34}" + "".join(f"{window:>12}" for window in windows))
+    line(f"{'power at TT (mW)':<34}" + "".join(f"{window:>14}" for window in windows))
     for row in order:
-        line(f"{row:<34}" + "".join(f"{1e3 * figures[w]['dynamic'].get(row, 0.0):>12.4f}" for w in windows))
+        line(f"{row:<34}" + "".join(f"{1e3 * figures[w]['dynamic'].get(row, 0.0):>14.4f}" for w in windows))
     for kind in ("macros", "cells"):
-        line(f"{'leakage, ' + kind:<34}" + "".join(f"{1e3 * figures[w]['leakage'][kind]:>12.4f}" for w in windows))
-    line(f"{'total':<34}" + "".join(f"{1e3 * figures[w]['total']:>12.4f}" for w in windows))
-    line(f"{'window length (ns)':<34}" + "".join(f"{figures[w]['length_ns']:>12.1f}" for w in windows))
+        line(f"{'leakage, ' + kind:<34}" + "".join(f"{1e3 * figures[w]['leakage'][kind]:>14.4f}" for w in windows))
+    line(f"{'total':<34}" + "".join(f"{1e3 * figures[w]['total']:>14.4f}" for w in windows))
+    line(f"{'other than leakage':<34}" + "".join(f"{1e3 * figures[w]['non_leakage']:>14.4f}" for w in windows))
+    line(f"{'  of it, toggling clk registers':<34}"
+         + "".join(f"{figures[w]['toggling_mw']:>14.4f}" if "toggling" in figures[w] else f"{'-':>14}" for w in windows))
+    line(f"{'toggling clk registers':<34}"
+         + "".join(f"{len(figures[w]['toggling']):>14}" if "toggling" in figures[w] else f"{'-':>14}" for w in windows))
+    line(f"{'window length (ns)':<34}" + "".join(f"{figures[w]['length_ns']:>14.1f}" for w in windows))
 
     summary = {"commit": options.commit, "windows": {}}
     for window in windows:
-        summary["windows"][window] = {
+        entry = {
             "total_mw": 1e3 * figures[window]["total"],
+            "non_leakage_mw": 1e3 * figures[window]["non_leakage"],
             "length_ns": figures[window]["length_ns"],
             "dynamic_mw": {row: 1e3 * value for row, value in figures[window]["dynamic"].items()},
             "leakage_mw": {kind: 1e3 * value for kind, value in figures[window]["leakage"].items()},
         }
+        if "toggling" in figures[window]:
+            entry["toggling_registers"] = dict(Counter(rows[name][0] for name in figures[window]["toggling"]))
+            entry["toggling_registers_mw"] = figures[window]["toggling_mw"]
+        if "root_gate" in figures[window]:
+            entry["root_gate"] = figures[window]["root_gate"]
+        summary["windows"][window] = entry
 
     # HOP AVERAGE
-    if "frame" in figures and "idle" in figures and figures["frame"].get("intervals"):
+    if "frame" in figures and idle_windows and figures["frame"].get("intervals"):
         intervals = figures["frame"]["intervals"]
         frame_ns = CLOCK_PERIOD_NS * sum(intervals) / len(intervals)
         frame_energy_nj = figures["frame"]["total"] * frame_ns
-        idle_mw = 1e3 * figures["idle"]["total"]
-        average_mw = (frame_energy_nj * 1e-9 + figures["idle"]["total"] * (HOP_NS - frame_ns) * 1e-9) / (HOP_NS * 1e-9) * 1e3
         line()
-        line(f"frame time {frame_ns:.1f} ns, frame energy {frame_energy_nj:.2f} nJ, idle power {idle_mw:.4f} mW")
-        line(f"average over a 4 ms hop {average_mw:.4f} mW")
-        summary.update(frame_ns=frame_ns, frame_energy_nj=frame_energy_nj, idle_mw=idle_mw, hop_average_mw=average_mw)
+        line(f"frame time {frame_ns:.1f} ns, frame energy {frame_energy_nj:.2f} nJ")
+        for window in idle_windows:
+            idle_w = figures[window]["total"]
+            average_mw = (frame_energy_nj * 1e-9 + idle_w * (HOP_NS - frame_ns) * 1e-9) / (HOP_NS * 1e-9) * 1e3
+            line(f"{window:<14} idle power {1e3 * idle_w:.4f} mW, average over a 4 ms hop {average_mw:.4f} mW")
+            summary["windows"][window]["hop_average_mw"] = average_mw
+        summary.update(frame_ns=frame_ns, frame_energy_nj=frame_energy_nj)
 
     # REGISTERS AND GATES
     registers = {}
@@ -563,15 +709,17 @@ def main():
         if not REGISTER.match(netlist.master[name]):
             continue
         unit = "pclk domain" if domain == "pclk" else rows[name][0]
-        entry = registers.setdefault(unit, {"gated": 0, "ungated": 0, "ungated_toggling": 0})
-        entry["gated" if gate else "ungated"] += 1
-        if not gate and "idle" in figures and figures["idle"]["powers"][name][1] > 0.0:
-            entry["ungated_toggling"] += 1
+        entry = registers.setdefault(unit, {"gated": 0, "root": 0, "ungated": 0})
+        entry["ungated" if gate is None else "root" if gate == ROOT_GATE else "gated"] += 1
+    toggling_sets = {window: set(figures[window]["toggling"]) for window in idle_windows if "toggling" in figures[window]}
     line()
-    line(f"{'registers':<20}{'gated':>8}{'ungated':>9}{'ungated, output toggles in idle':>34}")
+    line(f"{'registers':<20}{'gated':>8}{'root only':>11}{'no gate':>9}   clock toggling in "
+         + ", ".join(toggling_sets))
     for unit in sorted(registers):
         entry = registers[unit]
-        line(f"{unit:<20}{entry['gated']:>8}{entry['ungated']:>9}{entry['ungated_toggling'] if 'idle' in figures else '-':>34}")
+        counts = [sum(1 for name in names if rows[name][0] == unit) for names in toggling_sets.values()]
+        toggles = "-" if unit == "pclk domain" else " ".join(f"{count:>4}" for count in counts)
+        line(f"{unit:<20}{entry['gated']:>8}{entry['root']:>11}{entry['ungated']:>9}   {toggles}")
     summary["registers"] = registers
     with open(work / "gates.tsv", "w") as handle:
         handle.write("gate\tdomain\tbehind\tenable_from\tregisters\n")
@@ -579,10 +727,13 @@ def main():
             count = sum(1 for name, (_, behind) in sinks.items() if behind == gate)
             handle.write(f"{gate}\t{gates[gate][0]}\t{gates[gate][1] or '-'}\t{gate_enable_source(netlist, gate)}\t{count}\n")
     with open(work / "ungated_registers.tsv", "w") as handle:
-        handle.write("register\tunit\tdomain\n")
+        handle.write("\t".join(["register", "unit", "domain", "behind", *toggling_sets]) + "\n")
         for name, (domain, gate) in sorted(sinks.items()):
-            if gate is None and REGISTER.match(netlist.master[name]):
-                handle.write(f"{name}\t{rows[name][0]}\t{domain}\n")
+            if not REGISTER.match(netlist.master[name]):
+                continue
+            marks = ["toggles" if name in names else "-" for names in toggling_sets.values()]
+            if gate is None or gate == ROOT_GATE or "toggles" in marks:
+                handle.write("\t".join([name, rows[name][0], domain, gate or "-", *marks]) + "\n")
 
     # SIGN-OFF AGREEMENT
     # The sign-off adds the specification's IR-analysis power of every macro to its power figure,

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Activity of the routed netlist in one power window, frames back to back or idle between frames.
+// Activity of the routed netlist in one power window, frames back to back or one of the idle cases.
 module sim_power_tb;
 
   localparam realtime CLK_HALF = 0.476ns;
@@ -10,6 +10,7 @@ module sim_power_tb;
   localparam int FRAME_LIMIT = 1800;
 
   localparam logic [11:0] CTRL_ADDR = 12'h004;
+  localparam logic [11:0] STATUS_ADDR = 12'h00C;
   localparam logic [11:0] ERRORS_ADDR = 12'h010;
   localparam logic [11:0] FRAME_COUNT_ADDR = 12'h014;
   localparam logic [11:0] WLOAD_ADDR_ADDR = 12'h018;
@@ -90,7 +91,11 @@ module sim_power_tb;
   int           idle_gap;
   int           idle_cycles;
   int           frames_to_send;
+  int           frames_masked;
+  logic [7:0]   status_expected;
   int           errors = 0;
+  realtime      last_activity = 0;
+  bit           features_sent = 1'b0;
 
   task automatic fail(input string text);
     $display("POWER BENCH FAIL time %0t: %s", $time, text);
@@ -112,6 +117,7 @@ module sim_power_tb;
         fail($sformatf("mask beat %0d reads %h, the model gives %h", mask_beats, mask_tdata, masks[mask_beats]));
       end
       if (mask_tlast !== (mask_beats % 16 == 15)) fail($sformatf("mask_tlast wrong on beat %0d", mask_beats));
+      last_activity = $realtime;
       if (mask_beats % 16 == 15) begin
         last_mask_time[masks_done] = $realtime;
         masks_done++;
@@ -148,6 +154,7 @@ module sim_power_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    last_activity = $realtime;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -175,19 +182,23 @@ module sim_power_tb;
     wload_tlast = 1'b0;
   endtask
 
-  task automatic feat_send_frames(input int count);
-    for (int frame = 0; frame < count; frame++) begin
-      for (int beat = 0; beat < 8; beat++) begin
-        @(negedge clk);
-        feat_tvalid = 1'b1;
-        feat_tdata = features[8 * frame + beat];
-        feat_tlast = beat == 7;
-        do @(posedge clk); while (feat_tready !== 1'b1);
-      end
+  task automatic feat_send_beats(input int first, input int count);
+    for (int beat = first; beat < first + count; beat++) begin
+      @(negedge clk);
+      feat_tvalid = 1'b1;
+      feat_tdata = features[beat];
+      feat_tlast = beat % 8 == 7;
+      do @(posedge clk); while (feat_tready !== 1'b1);
+      last_activity = $realtime;
     end
     @(negedge clk);
     feat_tvalid = 1'b0;
     feat_tlast = 1'b0;
+  endtask
+
+  task automatic feat_send_frames(input int count);
+    feat_send_beats(0, 8 * count);
+    features_sent = 1'b1;
   endtask
 
   task automatic wait_masks(input int count);
@@ -229,14 +240,24 @@ module sim_power_tb;
     $readmemh({case_dir, "/image.hex"}, image);
     $readmemh({case_dir, "/features.hex"}, features);
     $readmemh({case_dir, "/masks.hex"}, masks);
-    if (window == "frame") frames_to_send = window_start_frame + window_frames + 1;
-    else if (window == "idle") frames_to_send = window_start_frame + 1;
-    else begin
-      fail({"unknown window ", window});
-      $finish;
-    end
-    if (frames_to_send > MAX_FRAMES) begin
-      fail($sformatf("the window needs %0d frames, the case holds at most %0d", frames_to_send, MAX_FRAMES));
+    // window cases
+    // feat_tready is low while ENABLE is 0, so idle_waiting buffers its last frame while the frame
+    // before it runs and clears ENABLE before that frame ends.
+    case (window)
+      "frame":        frames_to_send = window_start_frame + window_frames + 1;
+      "idle":         frames_to_send = window_start_frame + 1;
+      "idle_partial": frames_to_send = window_start_frame + 1;
+      "idle_waiting": frames_to_send = window_start_frame + 2;
+      "idle_armed":   frames_to_send = window_start_frame + 1;
+      default: begin
+        fail({"unknown window ", window});
+        $finish;
+      end
+    endcase
+    frames_masked = window == "idle_waiting" ? frames_to_send - 1 : frames_to_send;
+    status_expected = window == "idle" ? 8'h01 : window == "idle_armed" ? 8'h08 : 8'h00;
+    if (frames_to_send + 1 > MAX_FRAMES) begin
+      fail($sformatf("the window needs %0d frames, the case holds at most %0d", frames_to_send + 1, MAX_FRAMES));
       $finish;
     end
 
@@ -268,22 +289,48 @@ module sim_power_tb;
                  (last_mask_time[frame] - last_mask_time[frame - 1]) / (2 * CLK_HALF));
       end
     end else begin
-      wait_masks(frames_to_send);
+      // idle case set-up
+      if (window == "idle_waiting") begin
+        wait (features_sent);
+        if (masks_done != window_start_frame) begin
+          fail($sformatf("the last frame was buffered with %0d masks done, not during frame %0d", masks_done,
+                         window_start_frame));
+        end
+        apb_write(CTRL_ADDR, 32'd0);
+      end
+      wait_masks(frames_masked);
+      if (window == "idle_partial") begin
+        feat_send_beats(8 * frames_to_send, 4);
+        apb_write(CTRL_ADDR, 32'd0);
+      end
+      if (window == "idle_armed") begin
+        apb_write(CTRL_ADDR, 32'd0);
+        apb_write(WLOAD_ADDR_ADDR, 32'd0);
+      end
+
+      // state before the window
       apb_read(ERRORS_ADDR, data);
       if (data !== 32'd0) fail($sformatf("ERRORS reads %h", data));
       apb_read(FRAME_COUNT_ADDR, data);
       if (data !== masks_done) fail($sformatf("FRAME_COUNT reads %0d, %0d masks seen", data, masks_done));
+      apb_read(STATUS_ADDR, data);
+      if (data[7:0] !== status_expected) fail($sformatf("STATUS reads %h, expected %h in bits 7:0", data, status_expected));
       repeat (idle_gap) @(posedge clk);
+
+      // bad inputs for the power check
+`ifdef HOLD_ROOT_GATE_OPEN
+      force dut.\u_core_gate.u_icg .ENA = 1'b1;
+`endif
 `ifdef HOLD_FRAME_GATE_OPEN
-      // bad input for the power check: the frame gate passes the clock through the idle window
       force dut.\u_datapath.u_frame_gate.u_icg .ENA = 1'b1;
 `endif
-      $display("POWER IDLE_GAP cycles %0.0f", ($realtime - last_mask_time[frames_to_send - 1]) / (2 * CLK_HALF));
+
+      $display("POWER IDLE_GAP cycles %0.0f", ($realtime - last_activity) / (2 * CLK_HALF));
       start_time = $realtime;
       dump_start();
       repeat (idle_cycles) @(posedge clk);
       dump_stop(start_time);
-      if (mask_beats != 16 * frames_to_send) fail($sformatf("%0d mask beats during idle", mask_beats - 16 * frames_to_send));
+      if (mask_beats != 16 * frames_masked) fail($sformatf("%0d mask beats during idle", mask_beats - 16 * frames_masked));
     end
 
     // The window ends the run, so that nothing after it enters the activity file.
