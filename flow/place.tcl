@@ -70,7 +70,11 @@ foreach inst $root_cells {
 
 # TIMING-DRIVEN PLACEMENT
 # It starts from the first placement, which the scan chains follow, with ideal clocks.
-global_placement -timing_driven -skip_initial_place -density $place_density
+# PLACE_SEED draws the placement anew, for the spread of a result over draws; unset, the draw is
+# the committed one.
+set seed_options {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} { set seed_options [list -random_seed $::env(PLACE_SEED)] }
+global_placement -timing_driven -skip_initial_place -density $place_density {*}$seed_options
 
 # REVISION FIELD
 # Each pair stands side by side in one row, high tie to the west, at the free place nearest the
