@@ -1,8 +1,8 @@
-Trial revision 0x12
+Trial revision 0x22
 ===================
 
-This ECO raises the metal revision in the ID register from 0x11 to 0x12, so the register
-reads 0x4E534512. Bits 0 and 1 of the field change. The read path of bit 0 moves from the
+This ECO raises the metal revision in the ID register from 0x21 to 0x22, so the register
+reads 0x4E534522. Bits 0 and 1 of the field change. The read path of bit 0 moves from the
 TIEHI of its pair to the TIELO, and that of bit 1 from the TIELO to the TIEHI. The two cells
 of each pair stand side by side, so no spare module is needed.
 
