@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Both resets from an unknown start, then no control output or reset register may be unknown.
+// Both resets from an unknown start, then no control output, root gate output or reset register may be unknown.
 module sim_reset_tb;
 
   localparam realtime RESET_LENGTH = 60ns;
@@ -72,7 +72,20 @@ module sim_reset_tb;
     end
   endtask
 
+  // The root gate's output is read in the high phase of clk, where an unknown enable shows.
+  task automatic sample_root_gate();
+    samples++;
+    if ($isunknown({dut.core_clk, dut.core_clock_on})) begin
+      unknown_outputs++;
+      if (unknown_outputs <= 10) begin
+        $display("XCHECK unknown output at %0t (clk high): core_clk %b core_clock_on %b", $time, dut.core_clk,
+                 dut.core_clock_on);
+      end
+    end
+  endtask
+
   always @(negedge clk) if (checking) sample("clk");
+  always @(posedge clk) if (checking) #0.2ns sample_root_gate();
   always @(negedge pclk) if (checking) sample("pclk");
 
   // SEQUENCE
