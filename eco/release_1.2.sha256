@@ -1,1 +1,1 @@
-afb69937773b4877407d577f4b439f44735d0b24b26ed9e4d9e147ec702a6181  build/penticton/final/penticton.gds
+e880e6999cdf1cf4efbe2b1400c32f2653a1b9277cd319f7c183ed16988f3610  build/penticton/final/penticton.gds

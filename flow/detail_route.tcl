@@ -129,8 +129,31 @@ for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
   global_route -end_incremental
   route_and_extract
 }
-if {$round > $trunk_repair_rounds} {
-  puts "trunk nets still off their layers or rule: [lmap net [stray_trunk_nets] { $net getName }]"
+
+# A trunk that is routed the same way again keeps its step. Its driver is shifted along the row
+# and both of its nets are routed anew, which the legalizer and the router settle differently.
+set dbu [$block getDbUnitsPerMicron]
+foreach offset $trunk_shifts {
+  set strays [stray_trunk_nets]
+  if {![llength $strays]} break
+  global_route -start_incremental
+  foreach net $strays {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$x + round($offset * $dbu)}] $y
+    puts "trunk [$net getName]: driver [$driver getName] shifted by $offset um"
+    foreach term [$driver getITerms] {
+      set wired [$term getNet]
+      if {$wired ne "NULL" && ![$wired isSpecial] && [$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  route_and_extract
+}
+set strays [stray_trunk_nets]
+if {[llength $strays]} {
+  puts "trunk nets still off their layers or rule: [lmap net $strays { $net getName }]"
 }
 
 # ANTENNAS

@@ -55,6 +55,7 @@ set extraction_rules $platform/rcx_patterns.rules
 # lose their wiring and are routed again, in a layout that has settled around them.
 set trunk_pin_reach 1.0
 set trunk_repair_rounds 2
+set trunk_shifts {-1.08 1.08 -2.16 2.16}
 
 proc stray_trunk_nets {} {
   set block [ord::get_db_block]
