@@ -252,7 +252,7 @@ early: $(BUILD)/placed.def
 # layout lane builds the design to GDS and views, then runs the checks of the finished layout
 # four at a time, with every built file held as it is so that no two steps rebuild it. Each step
 # runs whatever the others do, prints its time, and any failure fails the whole.
-CI_FUNCTION := test-model function check-reset formal-survivors
+CI_FUNCTION := test-model function check-reset formal-survivors formal-clock-control
 CI_BUILD := place picture early check-floorplan check-selftest gds views equiv-inputs
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
   check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest power-selftest

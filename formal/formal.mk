@@ -116,6 +116,57 @@ formal-gate-active: formal-invariants $(GATE_ACTIVE)/copied $(GATE_ACTIVE_SOURCE
 	$(call formal_run,gate_active,proof,gate_active,$(GATE_ACTIVE))
 	$(call formal_expect_proof,gate_active)
 
+# ROOT CLOCK GATE CONTROLLER
+# The proof holds only with its lemmas, and every bad input gives a counterexample from reset on the
+# assertion listed for it. The runs go side by side, FORMAL_JOBS at a time.
+CLOCK_CONTROL_CASES := tests/cases/clock_control
+CLOCK_CONTROL_SOURCES := formal/clock_control.sby formal/clock_control.sv formal/clock_control_core.sv \
+  formal/clock_control_lemmas.sv formal/lemma.svh formal/clock_source.v formal/clock_source_port.sv \
+  $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv)
+CLOCK_CONTROL_BAD := control_wake_dropped idle_nine_cycles feature_wake_unqualified write_first_beat \
+  clear_single_cycle release_without_edge
+CLOCK_CONTROL_EXPECT_control_wake_dropped := wake_opens
+CLOCK_CONTROL_EXPECT_idle_nine_cycles := idle_closes
+CLOCK_CONTROL_EXPECT_feature_wake_unqualified := idle_closes
+CLOCK_CONTROL_EXPECT_write_first_beat := write_with_clock
+CLOCK_CONTROL_EXPECT_clear_single_cycle := clear_once
+CLOCK_CONTROL_EXPECT_release_without_edge := release_with_edge
+CLOCK_CONTROL_RUNS := formal-clock-control-proof formal-clock-control-unassisted formal-clock-control-listed \
+  $(addprefix formal-clock-control-,$(CLOCK_CONTROL_BAD))
+
+$(FORMAL_WORK)/clock_control/%/copied: $(CLOCK_CONTROL_CASES)/%.patch $(wildcard rtl/*.sv)
+	$(formal_copy)
+	touch $@
+
+.PHONY: formal-clock-control formal-clock-control-reach $(CLOCK_CONTROL_RUNS)
+formal-clock-control:
+	@$(MAKE) --no-print-directory -O -j $(FORMAL_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(CLOCK_CONTROL_RUNS)
+
+formal-clock-control-proof: $(CLOCK_CONTROL_SOURCES)
+	$(call formal_run,clock_control,proof,clock_control)
+	$(call formal_expect_proof,clock_control)
+
+formal-clock-control-unassisted: $(CLOCK_CONTROL_SOURCES)
+	$(call formal_run,clock_control,unassisted,clock_control_unassisted)
+	$(call formal_expect_induction_failure,clock_control_unassisted,clock_control\.[a-z_]+)
+
+# A patch left out of CLOCK_CONTROL_BAD would never run.
+formal-clock-control-listed:
+	@test "$(sort $(basename $(notdir $(wildcard $(CLOCK_CONTROL_CASES)/*.patch))))" \
+	  = "$(sort $(CLOCK_CONTROL_BAD))" || { echo "$(CLOCK_CONTROL_CASES): patches and CLOCK_CONTROL_BAD differ"; exit 1; }
+
+$(addprefix formal-clock-control-,$(CLOCK_CONTROL_BAD)): formal-clock-control-%: \
+  $(FORMAL_WORK)/clock_control/%/copied $(CLOCK_CONTROL_SOURCES)
+	$(call formal_run,clock_control,case,clock_control_$*,,$(FORMAL_WORK)/clock_control/$*/rtl)
+	$(call formal_expect_counterexample,clock_control_$*,$(CLOCK_CONTROL_EXPECT_$*))
+
+# Every cover must be reached from reset. Too slow for CI.
+formal-clock-control-reach: $(CLOCK_CONTROL_SOURCES)
+	$(call formal_run,clock_control,reach,clock_control_reach)
+	@test "$$(cat $(FORMAL_WORK)/clock_control_reach.status)" = 0 \
+	  && grep -q 'DONE (PASS, rc=0)' $(FORMAL_WORK)/clock_control_reach.log \
+	  || { echo "clock_control_reach: a cover was not reached, see $(FORMAL_WORK)/clock_control_reach.log"; exit 1; }
+
 # ALL
 .PHONY: formal-survivors formal-selftest
 formal-survivors: formal-key-written formal-selftest
