@@ -124,13 +124,16 @@ CLOCK_CONTROL_SOURCES := formal/clock_control.sby formal/clock_control.sv formal
   formal/clock_control_lemmas.sv formal/lemma.svh formal/clock_source.v formal/clock_source_port.sv \
   $(wildcard rtl/*.sv) $(wildcard tb/models/*.sv)
 CLOCK_CONTROL_BAD := control_wake_dropped idle_nine_cycles feature_wake_unqualified write_first_beat \
-  clear_single_cycle release_without_edge
+  clear_single_cycle release_without_edge mutant_idle_count_restart
 CLOCK_CONTROL_EXPECT_control_wake_dropped := wake_opens
 CLOCK_CONTROL_EXPECT_idle_nine_cycles := idle_closes
 CLOCK_CONTROL_EXPECT_feature_wake_unqualified := idle_closes
 CLOCK_CONTROL_EXPECT_write_first_beat := write_with_clock
 CLOCK_CONTROL_EXPECT_clear_single_cycle := clear_once
 CLOCK_CONTROL_EXPECT_release_without_edge := release_with_edge
+# Survivor 94 of the sign-off's mutant draw: it changes only when the core clock stops, which no
+# port shows, so the bench cannot see it and the proof must.
+CLOCK_CONTROL_EXPECT_mutant_idle_count_restart := wake_opens
 CLOCK_CONTROL_RUNS := formal-clock-control-proof formal-clock-control-unassisted formal-clock-control-listed \
   $(addprefix formal-clock-control-,$(CLOCK_CONTROL_BAD))
 
