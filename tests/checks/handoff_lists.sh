@@ -63,10 +63,12 @@ expect_failure tie_table_short '^revision ties +1 rows of the layout missing fro
     "revision_ties.csv=$work/ties_short.csv"
 
 # The layout as it stands against an RTL that expects another revision.
-sed -E "s/(METAL_REVISION = 8')h11/\1h12/" rtl/penticton_pkg.sv > "$work/penticton_pkg.sv"
+laid=$(sed -nE "s/.*METAL_REVISION = 8'h([0-9a-fA-F]{2}).*/\1/p" rtl/penticton_pkg.sv)
+other=$(printf '%02x' $(( (0x$laid + 1) % 256 )))
+sed -E "s/(METAL_REVISION = 8')h$laid/\1h$other/" rtl/penticton_pkg.sv > "$work/penticton_pkg.sv"
 options_kept=$options
 options="$options --package $work/penticton_pkg.sv"
-expect_failure revision_not_rtl "^revision ties +REVISION 8'h11 in the layout, METAL_REVISION 8'h12 in the RTL FAIL$"
+expect_failure revision_not_rtl "^revision ties +REVISION 8'h$laid in the layout, METAL_REVISION 8'h$other in the RTL FAIL$"
 options=$options_kept
 
 # SPARE CELLS
