@@ -6,11 +6,12 @@ Penticton-NSE is the neural speech enhancer of the headset SoC, a flat ASAP7 lev
 takes a frame of 128 INT8 band features and returns a complex INT8 mask through three AXI4-Stream ports on the
 1.05 GHz core clock ``clk``, and it has an APB register port on its own 100 MHz clock ``pclk`` and 16 scan chains.
 
-Figures come from run S (commit 9d7e284), built from a clean checkout with ``make signoff``. Layout figures come
-from its own checks, its DEF, its timing views and the hand-off folder that ``make handoff`` wrote from the same
-database, and the sign-off figures from the whole sign-off run that ``make signoff`` made on run S. That run ended
-in SIGNOFF PASS with 28 checks passed and the rest not applicable. One figure under Reserved tracks, for the merged
-abstract, is still run N's.
+Sections Clocks and Power give release 1.2 (run W), which stops the core clock between frames behind a root gate.
+The other figures come from run S (commit 9d7e284), built from a clean checkout with ``make signoff``. Layout
+figures come from its own checks, its DEF, its timing views and the hand-off folder that ``make handoff`` wrote from
+the same database, and the sign-off figures from the whole sign-off run that ``make signoff`` made on run S. That
+run ended in SIGNOFF PASS with 28 checks passed and the rest not applicable. One figure under Reserved tracks, for
+the merged abstract, is still run N's.
 
 Outline
 =======
@@ -101,43 +102,58 @@ therefore set by the chip's own IR budget, less what this level uses, and this d
 Power
 =====
 
-The block works about 1.64 us in every 4 ms hop and idles between frames with every clock gate on ``clk`` closed.
-``make power`` gives, at TT on the layout of release 1.1 (run V):
+The block works about 1.64 us in every 4 ms hop. Between frames release 1.2 stops the core clock at the root gate
+``u_core_gate``: every core register, every unit gate and the 16 macros see no edge, and only the always-on part
+runs on ``clk`` (the reset synchronizers, the ``clk`` side of the register handshakes, both stream inputs and the
+gate's controller). The core wakes within two cycles of any work, such as the first beat of a feature frame, a
+load, a register write or a reset, and stops 8 cycles after the last, so the top sees no change at any port, and
+``feat_tready`` and ``wload_tready`` stay high in idle as before. ``make power`` gives, at TT on the layout of
+release 1.2 (run W):
 
-.. csv-table:: Power at TT, release 1.1
+.. csv-table:: Power at TT, release 1.2 (release 1.1 in brackets)
    :header: Figure, Value
 
-   frames back to back, 35.9 mW
-   idle between frames, 3.52 mW
-   energy of one frame (1,727 cycles), 59.1 nJ
-   average over a 4 ms hop, 3.53 mW
+   frames back to back, 37.6 mW (35.9)
+   idle between frames, 2.73 mW (3.52)
+   energy of one frame (1,727 cycles), 61.8 nJ (59.1)
+   average over a 4 ms hop, 2.75 mW (3.53)
 
-Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate. The rest is the core clock's
-trunk up to the gates (0.80 mW), the clock pins of the 344 registers on ``clk`` that no gate stops (0.47 mW), the
-cells' leakage (0.17 mW) and the ``pclk`` domain with APB idle (0.01 mW). Register traffic during idle is not in
-these figures. The sign-off's power figure (119.8 mW in run V) adds the IR-analysis power of every macro, 84 mW
-for the 16, to the 35.8 mW of its workload's activity, so it bounds the IR analysis and is not the block's draw.
+Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate, and 0.18 mW the cells'
+leakage. The rest, 0.49 mW, is the always-on clock tree (0.41 mW), the clock pins of its 52 registers (0.07 mW)
+and the ``pclk`` domain with APB idle (0.01 mW). The release's targets were 2.65 mW and 0.35 mW, and both are
+missed, because the always-on sinks are balanced against the core's insertion delay by a chain of buffers that
+toggles in idle. The idle figure holds with ENABLE cleared while a frame is partly or wholly received and with a
+load armed but unused (2.75 mW). Register traffic during idle is not in these figures. The sign-off's power
+figure (121.4 mW in run W) adds the IR-analysis power of every macro, 84 mW for the 16, to the 37.4 mW of its
+workload's activity, so it bounds the IR analysis and is not the block's draw.
 
 Clocks
 ======
 
-``clk`` enters on the north edge at the head of the corridor. Its trunk runs on M7 down the corridor and on M6
-along the band, and it reaches 22,085 registers and the clock pins of the 16 macros. ``pclk`` enters beside it and
-reaches the 84 registers of the APB side. The targets for ``clk`` are at most 380 ps of insertion delay and at most
-60 ps of skew over every register and macro clock pin, at every corner. ``pclk`` has no target. Each pin counts
-midway between its early and late arrival, derates included.
+``clk`` enters on the north edge at the head of the corridor. In release 1.2 the pin drives two cells in the top row
+below it: the root gate ``u_core_gate``, whose output clocks every core register and the 16 macros, and the first
+buffer of the always-on branch, which clocks the register side in the north corridor and the stream inputs at the
+west end. The core's trunk runs on M7 down the corridor and on M6 along the band. The root gate closes between
+frames (section Power), so the top sees the same pin load in every cycle, whether the core runs or not, and no
+port shows the difference. ``pclk`` enters beside ``clk`` and reaches the 84 registers of the APB side.
 
-.. csv-table:: Clock tree in ps, clock report of run S
+The targets for ``clk`` are at most 380 ps of insertion delay and at most 60 ps of skew over every register and
+macro clock pin, the always-on ones and those behind the root gate alike, at every corner, with the root gate's own
+delay counted. ``pclk`` has no target. Each pin counts midway between its early and late arrival, derates included.
+
+.. csv-table:: Clock tree in ps, clock report of run W (release 1.2)
    :header: Corner, clk insertion, clk mean, clk skew, pclk insertion, pclk mean, pclk skew
 
-   SS, 288.8 to 329.5, 311.1, 40.7, 125.0 to 140.2, 133.3, 15.2
-   TT, 224.0 to 254.9, 236.5, 30.9, 90.4 to 101.1, 96.2, 10.7
-   FF, 180.7 to 215.0, 194.3, 34.3, 70.5 to 78.4, 74.7, 7.8
+   SS, 357.9 to 398.7, 375.1, 40.8, 144.4 to 150.3, 147.6, 5.9
+   TT, 272.2 to 310.2, 282.6, 38.0, 103.7 to 108.3, 106.3, 4.6
+   FF, 217.9 to 260.2, 230.0, 42.4, 79.7 to 83.9, 82.4, 4.3
 
-The latest late arrival at SS, with the 5% derate, is 355.2 ps. The ``clk`` pin loads the top with 2.95, 3.13 and
-3.41 fF at SS, TT and FF, and ``pclk`` with 2.70, 2.88 and 3.16 fF, as the functional timing views of run S give
-them. To balance a neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie
-one mean insertion delay behind it.
+SS misses the insertion target by 18.7 ps at the latest sink, with 1,406 of the 22,115 sinks above 380 ps (record
+Clock tree through the root gate). TT and FF meet it. The latest late arrival at SS, with the 5% derate, is
+429.1 ps. The ``clk`` pin loads the top with 3.82, 4.00 and 4.28 fF at SS, TT and FF, as the timing views of run W
+give them (2.95 to 3.41 fF in release 1.0), because the pin now drives the root gate and a buffer directly. To
+balance a neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie one mean
+insertion delay behind it.
 
 Port budgets
 ============
@@ -163,14 +179,15 @@ the edge reaches the registers, and no earlier than that edge. An output budget 
 pin to the next edge at the capturing register outside, with that edge taken at the same moment as inside.
 
 The top must therefore bring the edge to the neighbours' registers one mean insertion delay after the ``clk`` pin.
-If it balanced the pin itself against them, they would see the edge some 311 ps early at SS, which takes 311 ps of
-the 380 ps of the mask outputs and lets input data change before the block's registers have taken them. Any
-smaller difference comes out of the budget on one side and out of hold on the other.
+If it balanced the pin itself against them, they would see the edge some 375 ps early at SS in release 1.2, which
+takes 375 ps of the 380 ps of the mask outputs and lets input data change before the block's registers have taken
+them. Any smaller difference comes out of the budget on one side and out of hold on the other.
 
-Sign-off run S, which takes the mean over the registers alone, puts it at 313.1, 238.5 and 196.3 ps at SS, TT and
-FF, and each of the 1,722 registers at the ``clk`` ports within 19.8, 23.5 and 25.2 ps of it (limit 47.6 ps). A top
-that times the block from its timing views sees arcs from the ``clk`` pin with the insertion delay inside them
-(``clk`` to ``mask_tdata[15]`` is 397 ps early and 415 ps late at SS, at the smallest slew and load).
+Sign-off run W (release 1.2), which takes the mean over the registers alone, puts it at 378.5, 285.8 and 233.0 ps at
+SS, TT and FF (313.1, 238.5 and 196.3 ps in run S), and the registers at the ``clk`` ports within 15.8 ps of it (the
+sign-off's port skew, limit 47.6 ps). A top that times the block from its timing views sees arcs from the ``clk``
+pin with the insertion delay inside them (``clk`` to ``mask_tdata[15]`` is 397 ps early and 415 ps late at SS in run
+S, at the smallest slew and load).
 
 Resets
 ======
