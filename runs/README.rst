@@ -192,6 +192,16 @@ includes the 16 macros.
      - 0
      - 85,485 synthesized, 4,635 hold cells
      - 66%
+   * - W (commit 527a580, ``make signoff`` from a clean checkout; release 1.2)
+     - detailed route, GDS, whole sign-off (PASS), own scripts but the clock report (insertion at SS) and ECO trial
+       (PASS)
+     - +20.7 (sign-off +27.9)
+     - 0
+     - +1.2 (sign-off +0.07)
+     - none on real tracks
+     - 0
+     - 85,580 synthesized, 6,232 hold cells
+     - 67%
 
 Records of the runs that decided something:
 
@@ -209,3 +219,5 @@ Records of the runs that decided something:
 * `Idle power of release 1.1 <idle_power.rst>`_
 * `Idle and wake bench run <bench_idle_wake.rst>`_
 * `Setup at SS from release 1.0 to release 1.1 <setup_trace_1_1.rst>`_
+* `Clock tree through the root gate <root_gate_clock.rst>`_
+* `Release 1.2: root clock gate, make signoff, power and the release run <release_1_2.rst>`_
