@@ -16,13 +16,13 @@ of each pair stand side by side, so no spare module is needed.
    * - 0
      - ``g_bit[0].u_high/H``
      - ``g_bit[0].u_low/L``
-     - ``u_apb_regs._285_/A1``
+     - ``u_apb_regs._295_/A1``
    * - 1
      - ``g_bit[1].u_low/L``
      - ``g_bit[1].u_high/H``
      - ``u_apb_regs._189_/A3``
 
-The load names are those of the current synthesis. ``edits.tcl`` finds them by the tie that
+The load names are those of the synthesis of release 1.2. ``edits.tcl`` finds them by the tie that
 drives them, so they may differ in another build.
 
 It is a trial of the ECO stage, which CI runs on its own layout with ``make eco-trial``, and
