@@ -181,3 +181,30 @@ job now has a list of its own. Both jobs then passed side by side on that build,
    formal-survivors             PASS   194 s
    4 passed, 0 failed, 497 s
    function lane exit 0, build exit 0, checks exit 0
+
+Release 1.2
+===========
+
+The first CI run on release 1.2 (commit 527a580, a clean clone with an empty HOME, 26 min 56 s) failed four
+steps. Two were self-tests that the release had broken. The equivalence self-test turned the first AND gate of the
+datapath into OR, and behind the root gate the checker found no trace at a port within its budget (exit 2,
+``INCONCLUSIVE``), so the bad netlist was not caught. The ECO stage's three bad inputs carried the trial's old
+patch from 0x11 to 0x12, which no longer applied. Both were mended (commits e47c995 and 67e09ed). The other two
+failures are the release's listed misses.
+
+A clean clone of commit 67e09ed then ran in 19 min 37 s and failed on those two alone:
+
+.. code-block:: text
+
+   equiv-selftest               PASS   116 s
+   check-clock                  FAIL   139 s (exit 2)
+   eco-selftest                 PASS   289 s
+   power-selftest               FAIL   248 s (exit 2)
+   design: FAILS (exit 1), see build/penticton/checks/power_selftest/good.log
+   formal-clock-control         PASS    33 s
+   function lane exit 0, build exit 0, checks exit 1
+
+The clock report fails on the insertion delay at SS (398.7 ps against 380 ps). The power self-test catches both of
+its bad inputs, the root gate held open and the root and frame gates held open together, but its run on the design
+must pass and fails on the idle budgets (2.73 mW against 2.65 mW, 0.49 mW against 0.35 mW). Every other step
+passed.
