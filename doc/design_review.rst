@@ -161,7 +161,7 @@ Verification.
        and with a load armed but unused, each showing the root gate closed. ``make formal-clock-control``: the
        gate closes when no wake source is active.
    * - 22
-     - Release 1.2 reads ID 0x4E534521, while the interface of release 1.1 gives 0x4E534511 and the plan kept every
+     - Release 1.2 reads ID 0x4E534521, while the interface of release 1.1 gives 0x4E534511 and the release was to keep every
        register as it was.
      - serious
      - The REVISION value is the one register change of the release, and the interface gives the 1.2 value. The

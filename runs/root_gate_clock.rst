@@ -53,7 +53,7 @@ Cause
 
 The pin drives the gate and one always-on branch, the gate drives one BUFx24 beside it, and that buffer drives the
 wire down the corridor to the core's tree, as the root buffer did in 1.1. The gate's own 24 to 30 ps at SS is the
-part that the plan allowed for. The rest comes from the builder's tree below the gate. It made 1,731 clock buffers
+part that the budget of 380 ps allows for. The rest comes from the builder's tree below the gate. It made 1,731 clock buffers
 (166 on the always-on side, 1,565 in the core) where it made 815 for release 1.1 on the same sinks, with up to 13
 levels against 10, and 1,382 leaf buffers against 735. The path to a requantizer register at SS shows two BUFx4
 stages of 54 and 73 ps near the leaves, which pad that branch to the latest one. The 15 macros whose clocks came
