@@ -42,7 +42,51 @@ if {[llength $root_drivers]} {
   remove_buffers {*}$root_drivers
   puts "root buffer $root_drivers removed"
 }
+
+# The builder also puts a BUFx24 behind the gate, one more stage before the wire down the
+# corridor. A larger gate drives that wire itself and takes some 12 ps off every core sink.
+set gate_loads [net_input_insts [[$root findITerm GCLK] getNet]]
+replace_cell $root_gate $root_gate_cell
+if {[llength $gate_loads] == 1 && [string match BUF* [[[lindex $gate_loads 0] getMaster] getName]]} {
+  remove_buffers [[lindex $gate_loads 0] getName]
+  puts "buffer behind the root gate removed"
+}
 detailed_placement
+
+# ALWAYS-ON BRANCH
+# Balanced against the core, the builder's always-on branch is 57 large buffers that toggle
+# through every idle cycle. It is built again from small buffers, which are slow on the long
+# wires anyway, and the rest of the delay is a short chain at the pin.
+lassign [always_on_branch] branch_buffers branch_loads
+remove_buffers {*}[lmap inst $branch_buffers { $inst getName }]
+lassign [always_on_branch] branch_buffers branch_loads
+if {[llength $branch_buffers]} { error "always-on branch keeps [llength $branch_buffers] buffers" }
+set load_pins [lmap term $branch_loads { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
+set always_on_root [insert_buffer -buffer_cell $always_on_root_buffer -load_pins $load_pins -location [clock_pin_spot] \
+  -buffer_name always_on_root -net_name always_on_clk]
+set always_on_net [[$always_on_root findITerm Y] getNet]
+detailed_placement
+clock_tree_synthesis -clk_nets [$always_on_net getName] -buf_list $always_on_buffers -root_buf $always_on_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+detailed_placement
+
+set always_on_pins [clock_pins_below $always_on_net]
+set core_pins [clock_pins_below [[$root findITerm GCLK] getNet]]
+estimate_parasitics -placement
+set core_mean [mean_arrival $core_pins slow]
+set always_on_mean [mean_arrival $always_on_pins slow]
+puts [format "always-on branch: %d buffers, %d sinks at %.1f ps against the core's %d at %.1f ps" \
+  [llength [lindex [always_on_branch] 0]] [llength $always_on_pins] $always_on_mean [llength $core_pins] $core_mean]
+set chain 0
+while {$core_mean - $always_on_mean > $always_on_step / 2.0} {
+  if {[incr chain] > 16} { error "always-on branch still [format %.1f [expr {$core_mean - $always_on_mean}]] ps early" }
+  insert_buffer -buffer_cell $always_on_delay_cell -load_pins [list [$always_on_root getName]/A] -location [clock_pin_spot] \
+    -buffer_name always_on_delay -net_name always_on_delay
+  detailed_placement
+  estimate_parasitics -placement
+  set always_on_mean [mean_arrival $always_on_pins slow]
+}
+puts [format "always-on delay chain: %d cells, sinks at %.1f ps against the core's %.1f ps" $chain $always_on_mean $core_mean]
 
 # SCAN CHAINS BY LEAF
 # Stitched by location before the tree, 13,145 of 21,904 hops in run N joined flops on different

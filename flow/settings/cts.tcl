@@ -18,6 +18,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set root_gate u_core_gate.u_icg
+set root_gate_cell ICGx5_ASAP7_75t_L
+
+# ALWAYS-ON BRANCH
+# A BUFx2 adds some 15 ps at SS; the chain stops within half of that of the core's mean.
+set always_on_root_buffer BUFx4_ASAP7_75t_L
+set always_on_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set always_on_delay_cell BUFx2_ASAP7_75t_L
+set always_on_step 15
 
 # The clock gates may take larger sizes, so that each drives its branch without a buffer of
 # its own. No new gate is added: repair never inserts one.
@@ -168,4 +176,83 @@ proc report_insertion {clock corners file} {
   }
   close $channel
   return $result
+}
+
+# Instances whose inputs a net drives.
+proc net_input_insts {net} {
+  set insts {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend insts [$term getInst] }
+  }
+  return $insts
+}
+
+# Buffers between the clk pin and the always-on sinks, and the pins that they end on: clock
+# gates, registers and anything else but the root gate.
+proc always_on_branch {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm clk] getNet]]
+  set buffers {}
+  set loads {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[$inst getName] ne $::root_gate} {
+        lappend loads $term
+      }
+    }
+  }
+  return [list $buffers $loads]
+}
+
+# Clock pins of the registers and macros below a net, through buffers and clock gates.
+proc clock_pins_below {start} {
+  set queue [list $start]
+  set pins {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set name [[$term getMTerm] getName]
+      if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && $name eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } elseif {$name in {CLK clk}} {
+        lappend pins "[$inst getName]/$name"
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival over pins at a scene.
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [clock_arrival clk [get_pins $name] $scene]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} { error "no clock arrival at $scene on [llength $pins] pins" }
+  return [expr {$sum / $count}]
+}
+
+# A spot in the top row below the clk pin, in microns.
+proc clock_pin_spot {} {
+  set box [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {[$box yMin] / 1000.0 - 3}]
+  return [list $x $y]
 }

@@ -23,7 +23,10 @@ proc tighten_macro_hold {} {
   set_mode func
   set_clock_uncertainty -hold $::macro_hold_uncertainty [get_pins */clk]
 }
-set hold_rounds 2
+
+# The always-on branch's small buffers come some 19 ps ahead of the core at FF, and its
+# paths into the macros' write data took a third round on the first layout with them.
+set hold_rounds 3
 
 # The hold ECO's delay cells are weak, and on the macros' shared write-data nets a few break the
 # slew limit once rerouted. Each such net gets a buffer behind its delay cell.
