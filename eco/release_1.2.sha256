@@ -1,1 +1,1 @@
-e880e6999cdf1cf4efbe2b1400c32f2653a1b9277cd319f7c183ed16988f3610  build/penticton/final/penticton.gds
+751e24381512b1e8ebc64dfa5356a2cca300db1b2962532ee3696b5ea72a15f0  build/penticton/final/penticton.gds

@@ -28,7 +28,7 @@ eco: $(ECO_REPORTS)/eco_summary.txt
 # BASE
 # The base is refused before anything is written when its GDS is not the expected one: the
 # checksum in the ECO's base.sha256, or ECO_BASE_SHA256 where the folder has none, or else that
-# of release 1.2's GDS, which sha256sum wrote from the release build (runs/, record Release 1.2).
+# of release 1.2's GDS, which sha256sum wrote from the release build (runs/, record Release 1.2, run X).
 # Release 1.1's checksum stays in eco/ for an ECO on that base, given as ECO_BASE_SHA256.
 ECO_RELEASE_BASE := eco/release_1.2.sha256
 $(ECO_WORK)/base.sha256: FORCE
