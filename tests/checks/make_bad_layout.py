@@ -13,8 +13,9 @@ NET_RULE = re.compile(r" \+ NONDEFAULTRULE \S+")
 SEGMENT = re.compile(r"^(\s+(?:NEW|\+ ROUTED) )(M\d) \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)\s*$")
 COMPONENT = re.compile(r"^(\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;.*)$")
 
-# Nets of the clk tree that the clock tree step names after the clock.
-CLOCK_TREE_NET = re.compile(r"^clknet_\w*_clk$")
+# Trunk nets of clk carry the trunk rule; their names follow the tree builder and the always-on
+# branch's own buffer, so they are found by the rule.
+TRUNK_RULE = re.compile(r" \+ NONDEFAULTRULE clock_trunk\b")
 
 
 class Edit:
@@ -27,19 +28,19 @@ class Edit:
         self.units = units
         self.net = None
         self.use = None
-        self.rule = False
+        self.trunk = False
 
     def follow(self, text):
         start = NET_START.match(text)
         if start:
             self.net = start.group(1)
             self.use = None
-            self.rule = False
+            self.trunk = False
         use = NET_USE.search(text)
         if use:
             self.use = use.group(1)
-        if NET_RULE.search(text):
-            self.rule = True
+        if TRUNK_RULE.search(text):
+            self.trunk = True
 
     def line(self, text, section):
         return text
@@ -77,7 +78,7 @@ class TrunkOnM4(Edit):
             return text
         self.follow(text)
         segment = SEGMENT.match(text)
-        if not (self.net and CLOCK_TREE_NET.match(self.net) and self.rule and segment):
+        if not (self.net and self.trunk and segment):
             return text
         if segment.group(2) not in ("M6", "M7"):
             return text
@@ -98,7 +99,7 @@ class TrunkWithoutRule(Edit):
         if section != "NETS":
             return text
         self.follow(text)
-        if not (self.net and CLOCK_TREE_NET.match(self.net) and NET_RULE.search(text)):
+        if not (self.net and TRUNK_RULE.search(text)):
             return text
         self.done = True
         self.what = f"{self.net} has no non-default rule"
