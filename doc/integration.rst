@@ -6,7 +6,7 @@ Penticton-NSE is the neural speech enhancer of the headset SoC, a flat ASAP7 lev
 takes a frame of 128 INT8 band features and returns a complex INT8 mask through three AXI4-Stream ports on the
 1.05 GHz core clock ``clk``, and it has an APB register port on its own 100 MHz clock ``pclk`` and 16 scan chains.
 
-Sections Clocks and Power give release 1.2 (run W), which stops the core clock between frames behind a root gate.
+Sections Clocks and Power give release 1.2 (run X), which stops the core clock between frames behind a root gate.
 The other figures come from run S (commit 9d7e284), built from a clean checkout with ``make signoff``. Layout
 figures come from its own checks, its DEF, its timing views and the hand-off folder that ``make handoff`` wrote from
 the same database, and the sign-off figures from the whole sign-off run that ``make signoff`` made on run S. That
@@ -108,23 +108,22 @@ runs on ``clk`` (the reset synchronizers, the ``clk`` side of the register hands
 gate's controller). The core wakes within two cycles of any work, such as the first beat of a feature frame, a
 load, a register write or a reset, and stops 8 cycles after the last, so the top sees no change at any port, and
 ``feat_tready`` and ``wload_tready`` stay high in idle as before. ``make power`` gives, at TT on the layout of
-release 1.2 (run W):
+release 1.2 (run X):
 
 .. csv-table:: Power at TT, release 1.2 (release 1.1 in brackets)
    :header: Figure, Value
 
-   frames back to back, 37.6 mW (35.9)
-   idle between frames, 2.73 mW (3.52)
-   energy of one frame (1,727 cycles), 61.8 nJ (59.1)
-   average over a 4 ms hop, 2.75 mW (3.53)
+   frames back to back, 37.2 mW (35.9)
+   idle between frames, 2.50 mW (3.52)
+   energy of one frame (1,727 cycles), 61.2 nJ (59.1)
+   average over a 4 ms hop, 2.51 mW (3.53)
 
 Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate, and 0.18 mW the cells'
-leakage. The rest, 0.49 mW, is the always-on clock tree (0.41 mW), the clock pins of its 52 registers (0.07 mW)
-and the ``pclk`` domain with APB idle (0.01 mW). The release's targets were 2.65 mW and 0.35 mW, and both are
-missed, because the always-on sinks are balanced against the core's insertion delay by a chain of buffers that
-toggles in idle. The idle figure holds with ENABLE cleared while a frame is partly or wholly received and with a
-load armed but unused (2.75 mW). Register traffic during idle is not in these figures. The sign-off's power
-figure (121.4 mW in run W) adds the IR-analysis power of every macro, 84 mW for the 16, to the 37.4 mW of its
+leakage. The rest, 0.26 mW, is the always-on clock tree (0.17 mW), the clock pins of its 52 registers (0.07 mW)
+and the ``pclk`` domain with APB idle (0.01 mW), within the release's targets of 2.65 mW and 0.35 mW. The idle
+figure holds with ENABLE cleared while a frame is partly or wholly received, and with a load armed but unused
+(2.52 mW). Register traffic during idle is not in these figures. The sign-off's power
+figure (121.0 mW in run X) adds the IR-analysis power of every macro, 84 mW for the 16, to the 37.0 mW of its
 workload's activity, so it bounds the IR analysis and is not the block's draw.
 
 Clocks
@@ -132,8 +131,8 @@ Clocks
 
 ``clk`` enters on the north edge at the head of the corridor. In release 1.2 the pin drives two cells in the top row
 below it: the root gate ``u_core_gate``, whose output clocks every core register and the 16 macros, and the first
-buffer of the always-on branch, which clocks the register side in the north corridor and the stream inputs at the
-west end. The core's trunk runs on M7 down the corridor and on M6 along the band. The root gate closes between
+cell of the always-on branch, which clocks the register side in the north corridor and the stream inputs at the
+west end. That branch is a delay cell and 25 small buffers, so that it draws little in idle. The core's trunk runs on M7 down the corridor and on M6 along the band. The root gate closes between
 frames (section Power), so the top sees the same pin load in every cycle, whether the core runs or not, and no
 port shows the difference. ``pclk`` enters beside ``clk`` and reaches the 84 registers of the APB side.
 
@@ -141,17 +140,18 @@ The targets for ``clk`` are at most 380 ps of insertion delay and at most 60 ps 
 macro clock pin, the always-on ones and those behind the root gate alike, at every corner, with the root gate's own
 delay counted. ``pclk`` has no target. Each pin counts midway between its early and late arrival, derates included.
 
-.. csv-table:: Clock tree in ps, clock report of run W (release 1.2)
+.. csv-table:: Clock tree in ps, clock report of run X (release 1.2)
    :header: Corner, clk insertion, clk mean, clk skew, pclk insertion, pclk mean, pclk skew
 
-   SS, 357.9 to 398.7, 375.1, 40.8, 144.4 to 150.3, 147.6, 5.9
-   TT, 272.2 to 310.2, 282.6, 38.0, 103.7 to 108.3, 106.3, 4.6
-   FF, 217.9 to 260.2, 230.0, 42.4, 79.7 to 83.9, 82.4, 4.3
+   SS, 338.7 to 371.9, 357.2, 33.2, 126.7 to 144.7, 138.8, 18.0
+   TT, 245.2 to 286.4, 266.6, 41.2, 90.8 to 104.2, 100.0, 13.5
+   FF, 187.8 to 240.2, 215.8, 52.4, 70.3 to 81.2, 77.9, 10.9
 
-SS misses the insertion target by 18.7 ps at the latest sink, with 1,406 of the 22,115 sinks above 380 ps (record
-Clock tree through the root gate). TT and FF meet it. The latest late arrival at SS, with the 5% derate, is
-429.1 ps. The ``clk`` pin loads the top with 3.82, 4.00 and 4.28 fF at SS, TT and FF, as the timing views of run W
-give them (2.95 to 3.41 fF in release 1.0), because the pin now drives the root gate and a buffer directly. To
+Every corner meets both targets. At FF the always-on sinks come about 19 ps ahead of the core, since their small
+buffers speed up more from SS to FF, which is why the skew is largest there (record Always-on branch of the clock
+tree). The latest late arrival at SS, with the 5% derate, is 398.7 ps. The ``clk`` pin loads the top with 3.49,
+3.66 and 3.93 fF at SS, TT and FF, as the timing views of run X give them (2.95 to 3.41 fF in release 1.0),
+because the pin drives the root gate and the always-on branch's delay cell directly. To
 balance a neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie one mean
 insertion delay behind it.
 
@@ -179,12 +179,12 @@ the edge reaches the registers, and no earlier than that edge. An output budget 
 pin to the next edge at the capturing register outside, with that edge taken at the same moment as inside.
 
 The top must therefore bring the edge to the neighbours' registers one mean insertion delay after the ``clk`` pin.
-If it balanced the pin itself against them, they would see the edge some 375 ps early at SS in release 1.2, which
-takes 375 ps of the 380 ps of the mask outputs and lets input data change before the block's registers have taken
+If it balanced the pin itself against them, they would see the edge some 363 ps early at SS in release 1.2, which
+takes 363 ps of the 380 ps of the mask outputs and lets input data change before the block's registers have taken
 them. Any smaller difference comes out of the budget on one side and out of hold on the other.
 
-Sign-off run W (release 1.2), which takes the mean over the registers alone, puts it at 378.5, 285.8 and 233.0 ps at
-SS, TT and FF (313.1, 238.5 and 196.3 ps in run S), and the registers at the ``clk`` ports within 15.8 ps of it (the
+Sign-off run X (release 1.2), which takes the mean over the registers alone, puts it at 362.7, 271.3 and 219.9 ps at
+SS, TT and FF (313.1, 238.5 and 196.3 ps in run S), and the registers at the ``clk`` ports within 27.8 ps of it (the
 sign-off's port skew, limit 47.6 ps). A top that times the block from its timing views sees arcs from the ``clk``
 pin with the insertion delay inside them (``clk`` to ``mask_tdata[15]`` is 397 ps early and 415 ps late at SS in run
 S, at the smallest slew and load).

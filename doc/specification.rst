@@ -924,6 +924,14 @@ gates sit at the taps. Insertion delay is at most 380 ps and skew at most 60 ps 
 pin, behind the root gate or not, at SS, TT and FF. The root gate's own delay counts, so the always-on sinks are
 balanced with the core's.
 
+The always-on branch toggles in every idle cycle, so it is built for power rather than speed. The tree builder's
+branch is replaced by one BUFx4 below the pin, a tree of BUFx2 to BUFx4f built on that net alone, and as many
+BUFx2 cells ahead of the BUFx4 as bring the mean arrival of the always-on sinks at SS within 7.5 ps of the core's.
+The small buffers are slow on the long wires to the west end, which gives most of the delay without padding, and
+the branch has 26 buffers. They speed up more than the core's tree from SS to FF, so at FF the always-on sinks come
+about 19 ps ahead of the core, which the skew limit and the hold repair allow for. The root gate is an ICGx5 and
+drives the wire down the corridor itself.
+
 The path from ``core_clock_on`` to the root gate's enable is timed as a clock gating check in ``func`` at every
 corner, with no exception. The gate's clock pin is near the root and the register's clock pin is balanced with the
 other sinks, up to 380 ps later, so the path keeps about half of the 952 ps period and nothing but wire may lie

@@ -202,6 +202,15 @@ includes the 16 macros.
      - 0
      - 85,580 synthesized, 6,232 hold cells
      - 67%
+   * - X (commit e435fa9, ``make signoff`` from a clean checkout; release 1.2 with the always-on branch rebuilt)
+     - detailed route, GDS, whole sign-off (PASS), own scripts and ECO trial (PASS)
+     - +32.8 (sign-off +37.4)
+     - 0
+     - +7.4 (sign-off +8.3)
+     - none on real tracks
+     - 0
+     - 85,580 synthesized, 6,438 hold cells
+     - 67%
 
 Records of the runs that decided something:
 
@@ -220,4 +229,6 @@ Records of the runs that decided something:
 * `Idle and wake bench run <bench_idle_wake.rst>`_
 * `Setup at SS from release 1.0 to release 1.1 <setup_trace_1_1.rst>`_
 * `Clock tree through the root gate <root_gate_clock.rst>`_
-* `Release 1.2: root clock gate, make signoff, power and the release run <release_1_2.rst>`_
+* `Release 1.2, run W: root clock gate, make signoff, power and the release run <release_1_2.rst>`_
+* `Always-on branch of the clock tree <always_on_branch.rst>`_
+* `Release 1.2, run X: make signoff, power, hand-off and the release run <release_1_2_run_x.rst>`_

@@ -1,22 +1,24 @@
-===========
-Release 1.2
-===========
+==================
+Release 1.2, run W
+==================
 
-Release 1.2 is the layout of commit 527a580 (run W). It adds the root clock gate and its controller to release
-1.1 and keeps the frozen testbench of 1.1. We cloned that commit into an empty folder with an empty build folder,
+Run W is the first layout of release 1.2, commit 527a580. It missed the insertion delay at SS and both idle power
+targets, which the tree step of commit e435fa9 met (records Always-on branch of the clock tree and Release 1.2,
+run X). Release 1.2 is now run X, and this record keeps run W as it was built.
+It adds the root clock gate and its controller to release 1.1 and keeps the frozen testbench of 1.1. We cloned that commit into an empty folder with an empty build folder,
 ran ``make signoff`` there, then ``make handoff``, ``make power`` and the sign-off command with ``--release`` on
 the same build. Nothing in the clone was edited between them.
 
 Base GDS
 ========
 
-The ECO stage takes this layout as its base and refuses any other by default:
+The ECO stage took this layout as its base until run X replaced it:
 
 .. code-block:: text
 
    e880e6999cdf1cf4efbe2b1400c32f2653a1b9277cd319f7c183ed16988f3610  build/penticton/final/penticton.gds
 
-The same sum stands in eco/release_1.2.sha256. The build of commit d97bf7e in the working folder gave the same
+The same sum stood in eco/release_1.2.sha256. The build of commit d97bf7e in the working folder gave the same
 bytes.
 
 Synthesis

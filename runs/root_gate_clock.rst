@@ -44,9 +44,15 @@ placement draw.
      - as 3, the builder's clock wire model on M6 or M7 in place of M5
      - 377.6 to 400.1 ps (no change)
      - not routed
+   * - 5
+     - as 3, with an ICGx5 root gate driving the corridor without the buffer behind it, and the always-on branch
+       built again from small buffers with one delay cell at the pin (commit e435fa9, record Always-on branch of
+       the clock tree)
+     - 358.4 to 385.7 ps
+     - 338.7 to 371.9 ps, mean 357.2, skew 33.2 ps (run X)
 
-Run 3 is committed. TT and FF meet the target (272.2 to 310.2 ps and 217.9 to 260.2 ps, skew 38.0 and 42.4 ps),
-and SS misses it by 18.7 ps at the latest sink.
+Run 3 was the layout of run W. TT and FF met the target (272.2 to 310.2 ps and 217.9 to 260.2 ps, skew 38.0 and
+42.4 ps), and SS missed it by 18.7 ps at the latest sink. Run 5 is committed and meets it at every corner.
 
 Cause
 =====
@@ -65,12 +71,15 @@ Clock report of run 3 at SS (``CLOCK_SINKS`` lists every sink): 1,406 of 22,115 
 20,309 above 370 ps. The whole tree sits about 20 ps too late, so trimming the last sinks alone cannot meet the
 target.
 
+Run 5 took the two causes that lay above the core's leaves. The BUFx24 behind the gate is gone, which moved the
+core's mean 12.5 ps earlier at the tree step, and the always-on branch no longer holds the latest sinks, since it
+is built again and padded only up to the core's mean. After routing, 11 macros took a copy of their driving buffer
+where 15 had, and the latest of them comes at 371.9 ps.
+
 What was not tried
 ==================
 
 * A tree built by hand above the unit gates, with the builder given only the nets below them. The tool notes
   report unbalanced gated branches that way.
 * Rules of double width on the trunk nets, which would lower the resistance of the long wire down the corridor.
-* The always-on branch's padding sits above the bank gates of ``feature_in`` and ``weight_load``, so it toggles
-  in idle (record Release 1.2, section Power). A tree that put the padding below those gates would lower the idle
-  power, though not the insertion delay.
+* Padding below the bank gates of ``feature_in`` and ``weight_load``. Run 5 made it needless for the idle power.
