@@ -208,3 +208,26 @@ The clock report fails on the insertion delay at SS (398.7 ps against 380 ps). T
 its bad inputs, the root gate held open and the root and frame gates held open together, but its run on the design
 must pass and fails on the idle budgets (2.73 mW against 2.65 mW, 0.49 mW against 0.35 mW). Every other step
 passed.
+
+Release 1.2, run X
+==================
+
+The first CI run on run X's layout (commit 11e5b63, 18 min 19 s) failed the rule report's self-test alone: its
+trunk-layer and trunk-rule bad layouts looked for a net named ``clknet_*_clk``, and after the always-on branch was
+rebuilt no trunk net has such a name, so neither bad layout was made. The bad layouts now take the first net with
+the trunk rule (commit dda11af). A clean clone of commit 3a5f73a with an empty HOME then ran CI in 17 min 54 s and
+passed every step:
+
+.. code-block:: text
+
+   check-clock                  PASS   121 s
+   check-rules-selftest         PASS   114 s
+   eco-selftest                 PASS   273 s
+   power-selftest               PASS   233 s
+   13 passed, 0 failed, 403 s
+   function                     PASS   336 s
+   formal-clock-control         PASS    20 s
+   function lane exit 0, build exit 0, checks exit 0
+
+The clock report and the power self-test, which failed on run W's misses, pass, and the power self-test still
+catches both of its bad inputs.

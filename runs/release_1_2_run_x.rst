@@ -233,6 +233,19 @@ tracks, pin edges, supply layers, a Liberty arc, the constraints' clocks and the
 failed as expected, among them ``revision_not_rtl`` (``REVISION 8'h21 in the layout, METAL_REVISION 8'h22 in the
 RTL``).
 
+Routed check's bad inputs
+=========================
+
+``make check-routed-selftest`` on the layout of run X (the working build, same GDS) took 19 min 16 s, and all 25
+cases came out as expected, the clock report's three corners and its moved latency among them:
+
+.. code-block:: text
+
+   clock_slow_against_flow: as expected (33.2 ps here, 33.1 ps in the router's report)
+   clock_fast_against_flow: as expected (52.4 ps here, 52.3 ps in the router's report)
+   clock_latency: fails as expected (clk insertion      387.8 to 440.2 ps, mean 415.8 ps (limit 380 ps); ...
+   25 passed, 0 failed
+
 The release run
 ===============
 
@@ -255,4 +268,5 @@ The first CI run on this layout (commit 11e5b63, a clean clone with an empty HOM
 the rule report's self-test. Its trunk-layer and trunk-rule bad layouts took the first net named ``clknet_*_clk``,
 and after the rebuild the trunk nets are named after the root gate's output and the always-on branch's buffer, so
 both found nothing to change. They now take the first net with the trunk rule (commit dda11af), and both are made and
-caught on run X. Every other step passed, the clock report and the power self-test among them (record CI times).
+caught on run X. Every other step passed, the clock report and the power self-test among them. A clean clone of
+commit 3a5f73a then passed every step of CI in 17 min 54 s (record CI times).
