@@ -1,8 +1,8 @@
-Trial revision 0x22
+Trial revision 0x32
 ===================
 
-This ECO raises the metal revision in the ID register from 0x21 to 0x22, so the register
-reads 0x4E534522. Bits 0 and 1 of the field change. The read path of bit 0 moves from the
+This ECO raises the metal revision in the ID register from 0x31 to 0x32, so the register
+reads 0x4E534532. Bits 0 and 1 of the field change. The read path of bit 0 moves from the
 TIEHI of its pair to the TIELO, and that of bit 1 from the TIELO to the TIEHI. The two cells
 of each pair stand side by side, so no spare module is needed.
 
@@ -22,7 +22,7 @@ of each pair stand side by side, so no spare module is needed.
      - ``g_bit[1].u_high/H``
      - ``u_apb_regs._189_/A3``
 
-The load names are those of the synthesis of release 1.2. ``edits.tcl`` finds them by the tie that
+The load names are those of the synthesis of release 1.3. ``edits.tcl`` finds them by the tie that
 drives them, so they may differ in another build.
 
 It is a trial of the ECO stage, which CI runs on its own layout with ``make eco-trial``, and
