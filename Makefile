@@ -16,6 +16,7 @@ SCAN := $(BUILD)/3_scan.odb
 GLOBAL := $(BUILD)/4_global.odb
 STITCH := $(BUILD)/5_stitch.odb
 PLACED := $(BUILD)/6_place.odb
+SWAPPED := $(BUILD)/6_vt.odb
 
 include tools/tools.mk
 include tools/sim.mk
@@ -27,7 +28,7 @@ synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 pdn: $(GRID)
 scan: $(SCAN)
-place: $(PLACED) $(BUILD)/placed.def
+place: $(SWAPPED) $(BUILD)/placed.def
 
 # STAMPS
 # A stage runs again only when the content of its inputs changes, not their dates: its
@@ -42,6 +43,8 @@ INPUTS_scan := $(GRID) $(COMMON) flow/settings/scan.tcl flow/scan_insert.tcl
 INPUTS_global := $(SCAN) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/global_place.tcl
 INPUTS_stitch := $(GLOBAL) $(COMMON) flow/settings/scan.tcl flow/settings/spares.tcl flow/scan_stitch.tcl
 INPUTS_place := $(STITCH) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/settings/spares.tcl flow/place.tcl
+INPUTS_vt := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/place.tcl flow/settings/vt.tcl flow/vt_swap.tcl \
+  scripts/vt_ratios.py
 
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -54,6 +57,7 @@ $(BUILD)/stamps/scan.sum: $(GRID)
 $(BUILD)/stamps/global.sum: $(SCAN)
 $(BUILD)/stamps/stitch.sum: $(GLOBAL)
 $(BUILD)/stamps/place.sum: $(STITCH)
+$(BUILD)/stamps/vt.sum: $(PLACED)
 
 # SYNTHESIS
 $(NETLIST): $(BUILD)/stamps/synth.sum
@@ -76,8 +80,13 @@ $(GLOBAL): $(BUILD)/stamps/global.sum
 $(STITCH): $(BUILD)/stamps/stitch.sum
 	$(call layout_stage,flow/scan_stitch.tcl)
 
-$(PLACED) $(BUILD)/placed.def &: $(BUILD)/stamps/place.sum
+$(PLACED): $(BUILD)/stamps/place.sum
 	$(call layout_stage,flow/place.tcl)
+
+# The threshold-voltage swap, judged at placement before the tree (doc/specification.rst,
+# section Threshold voltages).
+$(SWAPPED) $(BUILD)/placed.def &: $(BUILD)/stamps/vt.sum
+	$(call layout_stage,flow/vt_swap.tcl)
 
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl $(COMMON)
@@ -230,8 +239,10 @@ power-selftest: $(FINAL_DEF)
 # Cell models for netlist simulation, rebuilt by hand when the libraries change.
 sim-models:
 	python3 scripts/sim_cell_models.py --output scripts/sim_cell_models.v \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz) \
+	  $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(wildcard $(NLDM)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz) \
 	  $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(wildcard $(NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 
 # TESTS
@@ -256,7 +267,7 @@ CI_FUNCTION := test-model function check-reset formal-survivors formal-clock-con
 CI_BUILD := place picture early check-floorplan check-selftest gds views equiv-inputs
 CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
   check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest power-selftest
-CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(BUILD)/placed.def \
+CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(SWAPPED) $(BUILD)/placed.def \
   $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(EQUIV_INPUTS)
 CI_LOGS := $(BUILD)/ci
 

@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/6_place.odb
+read_db $build/6_vt.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $barred_cells
@@ -169,13 +169,13 @@ report_tns -min >> $reports/cts_before_repair.txt
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 report_port_hold "before the hold repair" $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin [concat $hold_cells $gate_sizes]
 report_port_hold "after the hold repair" $hold_margin
 
 # Hold cells are weak, and those on the shared write-data nets of the macros can break the
 # slew limit; repair that and take back any hold lost.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin [concat $hold_cells $gate_sizes]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement

@@ -90,7 +90,7 @@ tighten_macro_hold
 report_port_hold "before the hold ECO" $eco_hold_margin
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin $hold_cells
   repair_design -slew_margin $repair_margin -cap_margin $repair_margin
   detailed_placement
   global_route -end_incremental

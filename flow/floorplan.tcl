@@ -8,7 +8,8 @@ foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $func_sdc
-set_dont_use $barred_cells
+# The design stays LVT up to the threshold-voltage swap.
+set_dont_use [concat $barred_cells $rvt_cells]
 
 # REVISION FIELD
 # Both ties of every pair stay as synthesized, the unread one with its open output, so that a

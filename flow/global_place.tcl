@@ -7,7 +7,8 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $build/3_scan.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
-set_dont_use $barred_cells
+# The design stays LVT up to the threshold-voltage swap.
+set_dont_use [concat $barred_cells $rvt_cells]
 set_thread_count $threads
 
 puts "padded masters: [pad_rule_cells]"

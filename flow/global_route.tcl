@@ -61,7 +61,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $route_setup_margin
 report_port_hold "before the hold repair" $route_hold_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin [concat $hold_cells $gate_sizes]
 report_port_hold "after the hold repair" $route_hold_margin
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement

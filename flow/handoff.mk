@@ -7,7 +7,8 @@ HANDOFF_LISTS := $(HANDOFF)/spare_cells.csv $(HANDOFF)/revision_ties.csv
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_LISTS)
 HANDOFF_SCRIPT := python3 scripts/handoff_manifest.py
 HANDOFF_SET := --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS)
-HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 HANDOFF_CHECK_INPUTS := --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lef $(HANDOFF_CELL_LEFS) \
   --interface doc/interface.rst --floorplan flow/settings/floorplan.tcl --package rtl/penticton_pkg.sv

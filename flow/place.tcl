@@ -8,7 +8,8 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $build/5_stitch.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
-set_dont_use $barred_cells
+# The design stays LVT up to the threshold-voltage swap.
+set_dont_use [concat $barred_cells $rvt_cells]
 set_thread_count $threads
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -142,7 +143,6 @@ foreach port $case_ports {
 puts "repeaters held on the trees of $case_ports: $held"
 
 write_db $build/6_place.odb
-write_def $build/placed.def
 
 set reports $build/reports
 set handle [open $reports/place_spares.txt w]

@@ -9,13 +9,13 @@ VIEW_CORNERS := slow typical fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
 
 ROUTE_SETTINGS := $(COMMON) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/spares.tcl
-INPUTS_cts := $(PLACED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/settings/scan.tcl flow/settings/spares.tcl \
+INPUTS_cts := $(SWAPPED) $(CONSTRAINTS) $(COMMON) flow/settings/cts.tcl flow/settings/scan.tcl flow/settings/spares.tcl \
   flow/cts.tcl
 INPUTS_groute := $(CLOCKED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/settings/floorplan.tcl flow/global_route.tcl
 INPUTS_droute := $(GROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/detail_route.tcl
 INPUTS_finish := $(ROUTED) $(CONSTRAINTS) $(ROUTE_SETTINGS) flow/finish.tcl
 
-$(BUILD)/stamps/cts.sum: $(PLACED)
+$(BUILD)/stamps/cts.sum: $(SWAPPED)
 $(BUILD)/stamps/groute.sum: $(CLOCKED)
 $(BUILD)/stamps/droute.sum: $(GROUTED)
 $(BUILD)/stamps/finish.sum: $(ROUTED)
@@ -49,8 +49,9 @@ $(FINAL_DIR)/$(DESIGN)_%.lib: $(FINISHED)
 # The platform's technology file gives the layer map; the cells' layouts are merged in, and
 # the SRAMs, which have none, stay black boxes.
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 PYTHON_EXE ?= python3
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py

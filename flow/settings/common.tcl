@@ -4,8 +4,12 @@ set platform $::env(PLATFORM_DIR)
 set threads $::env(THREADS)
 
 # LIBRARIES
-# Placement and its reports time the slow corner.
-set threshold_voltages {L}
+# Placement and its reports time the slow corner. Both flavours are read everywhere: the design
+# is LVT up to the threshold-voltage swap after placement, which moves cells to RVT where their
+# paths allow (flow/vt_swap.tcl), and every later stage reads the layout with both.
+set threshold_voltages {L R}
+set lvt_cells {*_ASAP7_75t_L}
+set rvt_cells {*_ASAP7_75t_R}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $threshold_voltages { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
 set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram7_64x256.lef]

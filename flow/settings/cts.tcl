@@ -11,8 +11,19 @@ foreach vt $threshold_voltages {
 }
 lappend fast_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram7_64x256.lib
 
-# The HB delay cells are freed for hold repair; the other bars stay.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The HB delay cells are freed for hold repair; the other bars stay. Hold cells are RVT, which
+# gives each 20% to 23% more delay at FF than its LVT twin.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold repair picks its cells from the buffers allowed, so the LVT ones are barred while it runs.
+# Afterwards the stage's own bars are set again: freed names the cells that it had freed.
+proc repair_hold {margin freed} {
+  set_dont_use {BUF*_ASAP7_75t_L HB*_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use {BUF*_ASAP7_75t_L}
+  set_dont_use $::barred_cells
+  unset_dont_use $freed
+}
 
 # TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
