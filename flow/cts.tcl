@@ -43,13 +43,16 @@ if {[llength $root_drivers]} {
   puts "root buffer $root_drivers removed"
 }
 
-# The builder also puts a BUFx24 behind the gate, one more stage before the wire down the
-# corridor. A larger gate drives that wire itself and takes some 12 ps off every core sink.
-set gate_loads [net_input_insts [[$root findITerm GCLK] getNet]]
+# The builder also puts one or two BUFx24 in a row behind the gate, each a stage before the wire
+# down the corridor. A larger gate drives that wire itself and takes 12 to 50 ps off every core
+# sink for each.
 replace_cell $root_gate $root_gate_cell
-if {[llength $gate_loads] == 1 && [string match BUF* [[[lindex $gate_loads 0] getMaster] getName]]} {
-  remove_buffers [[lindex $gate_loads 0] getName]
-  puts "buffer behind the root gate removed"
+while 1 {
+  set gate_loads [net_input_insts [[$root findITerm GCLK] getNet]]
+  if {[llength $gate_loads] != 1 || ![string match BUF* [[[lindex $gate_loads 0] getMaster] getName]]} break
+  set name [[lindex $gate_loads 0] getName]
+  remove_buffers $name
+  puts "buffer $name behind the root gate removed"
 }
 detailed_placement
 

@@ -356,7 +356,7 @@ lappend summary [restore_short "timing after the swap"]
 # SLEW AND LOAD
 # Nets whose slew passes the share of the limit get their RVT driver back on LVT, then repair
 # keeps both checks inside the same share.
-set_max_transition [expr {$vt_slew_limit * $vt_limit_share}] [current_design]
+set_max_transition [expr {$vt_slew_limit * $vt_revert_share}] [current_design]
 with_output_to_variable text { report_check_types -max_slew -violators }
 set restored 0
 foreach line [split $text "\n"] {
@@ -369,7 +369,7 @@ foreach line [split $text "\n"] {
   }
 }
 set_max_transition $vt_slew_limit [current_design]
-lappend summary "slew above [expr {int($vt_limit_share * 100)}]% of $vt_slew_limit ps: $restored drivers back on LVT"
+lappend summary "slew above [expr {int($vt_revert_share * 100)}]% of $vt_slew_limit ps: $restored drivers back on LVT"
 puts [lindex $summary end]
 set margin_pct [expr {int(round((1.0 - $vt_limit_share) * 100))}]
 # Repair adds and sizes with LVT cells only, as before the swap.

@@ -193,6 +193,31 @@ report "clk insertion" [format "%.1f to %.1f ps, mean %.1f ps (limit %d ps); lat
 set skew [expr {$last - $first}]
 report "clk skew" [format "%.1f ps (limit %d ps)" $skew $skew_limit] [expr {$skew <= $skew_limit}]
 
+# ALWAYS-ON BRANCH
+# Sinks behind the root gate are the core's; the rest of clk's sinks hang on the always-on branch.
+# Their mean arrivals must agree at SS and FF; TT is given for information.
+set core_names [dict create]
+set root [$block findInst $root_gate]
+if {$root ne "NULL"} {
+  foreach name [clock_pins_below [[$root findITerm GCLK] getNet]] { dict set core_names [string map {\\ {}} $name] 1 }
+}
+set core_times {}
+set always_on_times {}
+foreach entry $entries {
+  if {[dict exists $core_names [lindex $entry 1]]} { lappend core_times [lindex $entry 0] } else { lappend always_on_times [lindex $entry 0] }
+}
+if {![llength $core_times] || ![llength $always_on_times]} {
+  report "always-on mean" "could not be measured: [llength $core_times] core and [llength $always_on_times] always-on sinks" 0
+} else {
+  set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+  set always_on_mean [expr {[tcl::mathop::+ {*}$always_on_times] / [llength $always_on_times]}]
+  set offset [expr {$always_on_mean - $core_mean}]
+  set judged [expr {$corner ne "typical"}]
+  report "always-on mean" [format "%.1f ps over %d sinks against the core's %.1f ps over %d, %+.1f ps (%s)" \
+    $always_on_mean [llength $always_on_times] $core_mean [llength $core_times] $offset \
+    [expr {$judged ? "limit 10 ps" : "no limit at TT"}]] [expr {!$judged || abs($offset) <= $always_on_limit}]
+}
+
 # APB CLOCK
 # Reported for information only: the specification sets no limit on pclk.
 set entries [dict get $times pclk]

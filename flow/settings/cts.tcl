@@ -69,8 +69,11 @@ set hold_margin 6
 set repair_margin 10
 
 # LIMITS
+# The product allows 60 ps of skew; release 1.3 holds it to 45 ps at every corner, with the
+# always-on branch's mean within 10 ps of the core's at SS and FF.
 set insertion_limit 380
-set skew_limit 60
+set skew_limit 45
+set always_on_limit 10
 
 # Core-clock nets whose loads are all buffers, inverters or clock gates, found by tracing
 # from the clk port through those cells. Gated nets carry no clock type in the database, so

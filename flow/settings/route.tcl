@@ -45,7 +45,8 @@ proc slew_violators {} {
 }
 
 # FILL
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill takes the flavour of its neighbours, so that no two threshold layers meet.
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 
 # DETAILED ROUTE
 # Routing that has not closed by then stops with its markers left, for a look at their places.

@@ -7,8 +7,11 @@ set vt_margin 40
 # Paths with more slack than this are not read one by one; the timing after the swap judges them.
 set vt_screen 450
 
-# Slew and load stay this share of their limits or less after the swap.
+# Slew and load stay this share of their limits or less after the swap. Where an RVT driver
+# leaves its slew above the lower share, it goes back to LVT rather than take a buffer from the
+# repair that follows.
 set vt_limit_share 0.9
+set vt_revert_share 0.8
 set vt_slew_limit 320
 
 # Slew that the timer merges at a cell from its other inputs moves a path by a few tenths of a
