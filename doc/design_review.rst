@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work, and every fin
 before the RTL was written. Findings 1 to 16 came from the first review. A second review of the reset and crossing
 rules found cases 17 to 20, and their fixes replaced parts of the first answers to findings 9 and 10. Findings 21
 to 24 concern release 1.2, which stops the core clock between frames, and were fixed in its plan before the RTL
-changed.
+changed. Findings 25 to 29 concern release 1.3 (section Release 1.3).
 
 Runs named ``+test=NAME`` are testbench runs. The cases they read are named in the specification, section
 Verification.
@@ -183,3 +183,59 @@ Verification.
      - The limit counts ungated registers, those whose clock pins toggle in idle. The feature and load banks sit
        behind gates of their own and do not count.
      - the ungated-register list of the idle power record
+
+Release 1.3
+===========
+
+Release 1.3 moves standard cells from LVT to RVT where their paths allow and rebalances the always-on branch of the
+clock tree, with the RTL unchanged. Its plan was reviewed against the budgets, the corners and the kit's Liberty
+before the layout changed, and the findings below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A branch built from the core's buffer sizes to track the core over the corners is run W's branch again, 57
+       buffers drawing 0.405 mW in idle. Power other than leakage becomes 0.488 mW and idle power 2.64 mW, against
+       targets of 0.35 and 2.42 mW, and the 0.35 mW row could never bind under a total of 2.42 mW.
+     - serious
+     - The always-on tree gets a budget of its own, 0.19 mW in idle, and the row of power other than leakage becomes
+       0.27 mW. The branch tracks the core through delay that scales like the core's (wire, or a chain balanced
+       between SS and FF), measured as the mean arrival of the always-on sinks within 10 ps of the core's at SS and
+       at FF.
+     - the clock report (``make check-clock``) at SS and FF, and ``make power`` on the 1.3 layout
+   * - 26
+     - With half the cells' leakage on RVT at a ratio of 0.10, the cells leak 0.178 x (0.5 + 0.05) = 0.098 mW, above
+       a target of 0.089 mW.
+     - serious
+     - The target is 0.10 mW. Idle power is at most 2.43 mW, the sum of the macros (2.062 mW), the power other than
+       leakage (0.27 mW) and the cells (0.10 mW). The share that can swap is measured at the first placement.
+     - ``make power`` with the cells' leakage by flavour, and the swap's record at the first placement
+   * - 27
+     - A flop, five FAx1 and two XOR2 take 541.5 ps in LVT at SS and 173 ps more in RVT. A rule built on the 25% of
+       INVx2 swaps a path with 140 ps of slack and leaves it at -33 ps. The scan flop's clock to output grows by a
+       factor of about 1.34, and its setup time by up to 14 ps.
+     - serious
+     - The swap takes each cell type's ratio from the SS Liberty, the flops' setup included, and keeps a stated
+       margin. The design is timed again after the swap.
+     - setup at SS after the swap at placement (the swap stage's report) and in the sign-off
+   * - 28
+     - ``scan_en`` and ``scan_mode`` are constant by case analysis and show no setup slack, so a rule on slack makes
+       their repeaters RVT. Their worst slew at SS, 0.290 ns, grows by a factor of about 1.22 to about 0.354 ns
+       against the limit of 0.32 ns, and the electrical check fails.
+     - serious
+     - Both trees stay LVT, and the swap keeps slew and capacitance at SS at least 10% inside their limits.
+     - the sign-off's electrical check on the 1.3 layout
+   * - 29
+     - INVx2 leakage was given as 0.63 and 6.18 nW and its SS delays as 25.0 and 20.0 ps, which are the values of
+       another cell and another table. The ratios held.
+     - minor
+     - The documents quote INVx2 at TT by input state (with A high, 98 pW in RVT against 971 pW in LVT) and the SS
+       ratios by cell type.
+     - the specification, section Threshold voltages

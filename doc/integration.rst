@@ -281,6 +281,22 @@ because the kit has one set of extraction rules.
    view check, "ports, arcs, pin edges and layers of the views, and both lists against the DEF and the netlist"
    manifest, "every file with its size and checksum, the commit and the run"
 
+From release 1.3 the netlist, the DEF and the routed database hold cells of two threshold voltages, LVT and RVT
+(the specification, section Threshold voltages). The hand-off GDS already holds the layouts of both. A top that
+reads the netlist with the SPEF, or the DEF, rather than the abstract and the block's own views, loads the kit's
+views of both flavours:
+
+.. csv-table:: Kit views for the block's cells, with C for SS, TT or FF
+   :header: View, LVT, RVT
+
+   LEF, ``asap7sc7p5t_28_L_1x_220121a.lef``, ``asap7sc7p5t_28_R_1x_220121a.lef``
+   GDS, ``asap7sc7p5t_28_L_220121a.gds``, ``asap7sc7p5t_28_R_220121a.gds``
+   "Liberty, flops, latches and clock gates", ``asap7sc7p5t_SEQ_LVT_C_nldm_220123.lib``, ``asap7sc7p5t_SEQ_RVT_C_nldm_220123.lib``
+   "Liberty, inverters and buffers", ``asap7sc7p5t_INVBUF_LVT_C_nldm_220122.lib.gz``, ``asap7sc7p5t_INVBUF_RVT_C_nldm_220122.lib.gz``
+   "Liberty, simple gates", ``asap7sc7p5t_SIMPLE_LVT_C_nldm_211120.lib.gz``, ``asap7sc7p5t_SIMPLE_RVT_C_nldm_211120.lib.gz``
+   "Liberty, AND-OR gates", ``asap7sc7p5t_AO_LVT_C_nldm_211120.lib.gz``, ``asap7sc7p5t_AO_RVT_C_nldm_211120.lib.gz``
+   "Liberty, OR-AND gates", ``asap7sc7p5t_OA_LVT_C_nldm_211120.lib.gz``, ``asap7sc7p5t_OA_RVT_C_nldm_211120.lib.gz``
+
 The written SDC names each port budget's reference register by its clock pin, so the top reads it with the
 routed netlist. Two groups of inputs have no arcs in the views because nothing inside reads them: ``apb_paddr[1:0]``
 and ``apb_pwdata[31:11]``.
@@ -345,6 +361,10 @@ Every output is open. The cells and their tie nets are fixed and dont_touch, so 
 touches them, and the spare flops stay off the scan chains. The kit has no 2:1 mux, so an ECO builds one from the
 ``ao22`` and an inverter on one select input (the specification, section Spare cells).
 
+Every spare cell is LVT, as the masters above show, while from release 1.3 the logic around them is partly RVT.
+The ECOs that the spares serve are repairs of setup or of logic, where the faster flavour serves, and their
+leakage is small: the 1,856 cells leak about 2.4 uW at TT (the specification, section Threshold voltages).
+
 The hand-off folder lists all 1,856 spare cells in ``spare_cells.csv``, one row a cell, as the hand-off DEF places
 them. The view check reads the list against the DEF and the netlist, and fails on a missing, extra or moved row and
 on a spare cell that the netlist lacks or holds with another master.
@@ -367,11 +387,12 @@ Revision field
 Each bit ``i`` of REVISION has a pair of tie cells, ``u_apb_regs.u_revision.g_bit[i].u_high`` (``TIEHIx1``) and
 ``u_apb_regs.u_revision.g_bit[i].u_low`` (``TIELOx1``). The pair abuts in one row of the register area, within
 10 um of the gate that reads the bit. Only one tie of each pair drives the read net of its bit, and the other
-drives a net of its own with no load. Release 1.1 wires the high ties of bits 0 and 4 and the low ties of the
-other six, so REVISION reads 0x11 and the ID register (offset 0x000) reads 0x4E534511.
+drives a net of its own with no load. Release 1.3 wires the high ties of bits 0, 4 and 5 and the low ties of the
+other five, so REVISION reads 0x31 and the ID register (offset 0x000) reads 0x4E534531. Release 1.1 read 0x11 and
+release 1.2 read 0x21.
 
 A metal change of one bit moves the loads of its read net from the wired tie to the other tie of its pair. Both
-ties keep their place, and the move spans less than a micron. From 0x11 to 0x12, for example, bit 0 goes from its
+ties keep their place, and the move spans less than a micron. From 0x31 to 0x32, for example, bit 0 goes from its
 high tie to its low tie and bit 1 the other way.
 
 The hand-off folder gives the field in ``revision_ties.csv``, one row a bit. The view check reads it against the
@@ -431,15 +452,15 @@ The ECO's folder then holds ``final/penticton.def``, ``.v``, ``.spef`` and ``.gd
 and ``reports/eco_summary.txt``. The summary gives the base checksum, the changed nets, the base check, the timing
 lines of each corner and mode, and the verdict of the equivalence check.
 
-``eco/trial_revision`` raises REVISION from 0x11 to 0x12 with the two moves above, and CI runs it on its own layout
+``eco/trial_revision`` raises REVISION from 0x31 to 0x32 with the two moves above, and CI runs it on its own layout
 with ``make eco-trial``, and ``make signoff`` runs it on the release layout. ``make eco-selftest`` shows the stage
 failing on bad input, each at its own line: a base with another checksum, an edit that moves a cell, an M1 shape
 on a changed net, and a register put behind a spare buffer 220 um away, which fails setup at SS.
 
-On the layout of release 1.1 (run V) the trial changes 4 nets and reroutes only those. Its base check reads 0
-shapes of difference on the 17 frozen layers, no instance moved and 0 of the other 109,857 nets rewired, the proof
-passes, and the worst slack is +41.3 ps setup at SS and +11.5 ps hold at FF, in func and shift alike. The whole
-stage takes about 4 minutes on 4 threads.
+On the layout of release 1.1 (run V), where it raised 0x11 to 0x12, the trial changes 4 nets and reroutes only
+those. Its base check reads 0 shapes of difference on the 17 frozen layers, no instance moved and 0 of the other
+109,857 nets rewired, the proof passes, and the worst slack is +41.3 ps setup at SS and +11.5 ps hold at FF, in
+func and shift alike. The whole stage takes about 4 minutes on 4 threads.
 
 A real fix takes more than the trial. The ECO's author picks the spares by name from ``spare_cells.csv``, near the
 logic to be changed, since the stage does not choose them. A spare flop taken into use needs its clock pin on the

@@ -269,7 +269,7 @@ with no effect. The access timing and the order of events follow below.
    * - 0x000
      - ID
      - RO
-     - 0x4E534521
+     - 0x4E534531
      - [31:8] DEVICE, 0x4E5345 in every release.
        [7:0] REVISION, the release, set in metal (see Identification).
    * - 0x004
@@ -332,7 +332,8 @@ ID is a constant. DEVICE is built in the base layers. Each bit of REVISION comes
 by side in the base layers, one tied high and one tied low, and only one of the pair is wired to the read path. A
 metal-only change moves that wire to the other tie, so REVISION can change without a new base. The upper four bits
 of REVISION number the base, and the lower four number the metal revision of that base, counted from 1. Release 1.1
-is base 1 and reads 0x11, its trial ECO reads 0x12, and release 1.2 is base 2 and reads 0x21.
+is base 1 and reads 0x11, its trial ECO reads 0x12, and release 1.2 is base 2 and reads 0x21. Release 1.3 is
+base 3 and reads 0x31, and the trial ECO on its base reads 0x32.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +359,14 @@ is base 1 and reads 0x11, its trial ECO reads 0x12, and release 1.2 is base 2 an
      - DEVICE, and a high and a low tie for each REVISION bit
      - REVISION 0x21
      - 0x4E534521
+   * - 1.3
+     - DEVICE, and a high and a low tie for each REVISION bit
+     - REVISION 0x31
+     - 0x4E534531
+   * - trial ECO on the 1.3 base
+     - unchanged
+     - REVISION only, 0x32
+     - 0x4E534532
 
 Access timing
 -------------

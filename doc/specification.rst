@@ -705,34 +705,57 @@ Reset and scan
 Budgets
 -------
 
-The root gate must bring the idle power down without slowing the frame. The figures are at TT on the routed
-layout, from ``make power`` (section Verification).
+The root gate must bring the idle power down without slowing the frame, and release 1.3 takes it further down
+through the cells' leakage and the always-on tree. The power figures are at TT on the routed layout, from
+``make power`` (section Verification).
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
-     - Release 1.1 (run V)
-     - Release 1.2 target
+     - Release 1.2 (run X)
+     - Release 1.3 target
    * - idle power
-     - 3.52 mW
-     - at most 2.65 mW
+     - 2.50 mW
+     - at most 2.43 mW
+   * - macros' leakage, idle
+     - 2.062 mW
+     - 2.062 mW, as their views give it
    * - idle power other than leakage
-     - 1.28 mW (``clk`` 1.27 mW, ``pclk`` domain 0.01 mW)
-     - at most 0.35 mW
+     - 0.257 mW
+     - at most 0.27 mW
+   * - always-on clock tree, idle
+     - 0.174 mW
+     - at most 0.19 mW
+   * - standard cells' leakage, idle
+     - 0.178 mW
+     - at most 0.10 mW
    * - registers on ``clk`` whose clock pins toggle in idle
-     - 344
+     - 52
      - at most 80
+   * - hold cells
+     - 6,438
+     - at most 4,700
    * - frame cycles
      - 1,727
      - 1,727, unchanged, and at most 1,800
 
-The total leaves 2.30 mW for leakage, 0.06 mW above the 2.24 mW of release 1.1, for the root gate, its controller
-and the always-on tree. The limit of 80 counts registers with no gate on their clock path, since only their clock
-pins toggle in idle. The feature buffer and the load's beat banks sit behind gates of their own and do not count.
-The RTL leaves 52 such registers on ``clk``: 26 on the ``clk`` side of ``register_sync`` and in the two reset
-synchronizers, 16 in ``feature_in`` and ``weight_load``, and 10 in the controller.
+The idle target is the sum of the macros' 2.062 mW, which no change of the layout lowers, 0.27 mW other than
+leakage and 0.10 mW of cell leakage. The 0.27 mW holds the always-on tree's 0.19 mW, the clock pins of the
+ungated registers with the always-on logic (about 0.07 mW in run X) and the ``pclk`` domain (0.01 mW). The cells'
+target assumes that half of their leakage moves to RVT at a tenth of its LVT value, 0.178 x (0.5 + 0.5 x 0.10) =
+0.098 mW. The clock tree and the scan-enable trees, which stay LVT (section Threshold voltages), are outside that
+half, and the share that can move is measured at the first placement.
+
+Release 1.2 has 6,438 hold cells, 3,482 of them on the macros' write data, where the 50 ps hold requirement asks
+for several cells an input. RVT hold cells give more delay each, and an always-on branch that no longer runs ahead
+of the core at FF takes skew out of the hold paths, so the target returns to about the 4,635 of release 1.1.
+
+The limit of 80 counts registers with no gate on their clock path, since only their clock pins toggle in idle. The
+feature buffer and the load's beat banks sit behind gates of their own and do not count. The RTL leaves 52 such
+registers on ``clk``: 26 on the ``clk`` side of ``register_sync`` and in the two reset synchronizers, 16 in
+``feature_in`` and ``weight_load``, and 10 in the controller.
 
 Test and clock gating
 =====================
@@ -798,6 +821,9 @@ synthesized, against 85,447), and the outline stays as above.
 Release 1.2 changes the frozen RTL a second time. It stops the core clock between frames (section Always-on part
 and core), for the idle power of record Idle power of release 1.1. The synthesized cell count must stay within 1%
 of the 85,485 of release 1.1, so the outline stays as above.
+
+Release 1.3 keeps the RTL of release 1.2 and changes only the layout (section Threshold voltages) and the REVISION
+value, so the outline, the pins, the macros and the places of the spare modules stay as they are.
 
 The macros fill 47% of the core. Clock tree, hold and repair cells add about 5 points of utilization after
 synthesis, and taps and padding are not counted.
@@ -869,8 +895,9 @@ place 116 spare modules on a grid over every region that holds standard cells. E
 
 Every input is on one of the module's two ties, every output is open and the flops' clock pins are on the low tie.
 The cells are placed fixed before the timing-driven placement and marked dont_touch, so the spares take no part in
-timing, the clock tree, hold repair or scan stitching. They follow the padding rule like every other cell. An ECO
-takes a spare's input off its tie and wires it to the logic, so no new tie is needed.
+timing, the clock tree, hold repair or scan stitching. They follow the padding rule like every other cell, and
+they are LVT (section Threshold voltages). An ECO takes a spare's input off its tie and wires it to the logic, so
+no new tie is needed.
 
 Each area below is cut into equal grid cells of at most 20 um each way, with one module at the centre of each. A
 module may stand up to 4 um from its point, to clear taps and halos.
@@ -920,17 +947,22 @@ Clock tree and the product rules
 ``clk`` enters at the north corridor. The root gate ``u_core_gate`` sits at the clock entry with ``core_clock_on``
 placed beside it, and the always-on sinks take ``clk`` from ahead of it. The core's trunk runs on M7 down the
 corridor and on M6 along the band centre, with taps toward the macro channels and the lane groups, and the clock
-gates sit at the taps. Insertion delay is at most 380 ps and skew at most 60 ps over every register and macro clock
-pin, behind the root gate or not, at SS, TT and FF. The root gate's own delay counts, so the always-on sinks are
-balanced with the core's.
+gates sit at the taps. The product limits insertion delay to 380 ps and skew to 60 ps over every register and
+macro clock pin, behind the root gate or not, at SS, TT and FF, and release 1.3 tightens the skew (below).
+The root gate's own delay counts, so the always-on sinks are balanced with the core's. The root gate is an ICGx5
+and drives the wire down the corridor itself.
 
-The always-on branch toggles in every idle cycle, so it is built for power rather than speed. The tree builder's
-branch is replaced by one BUFx4 below the pin, a tree of BUFx2 to BUFx4f built on that net alone, and as many
-BUFx2 cells ahead of the BUFx4 as bring the mean arrival of the always-on sinks at SS within 7.5 ps of the core's.
-The small buffers are slow on the long wires to the west end, which gives most of the delay without padding, and
-the branch has 26 buffers. They speed up more than the core's tree from SS to FF, so at FF the always-on sinks come
-about 19 ps ahead of the core, which the skew limit and the hold repair allow for. The root gate is an ICGx5 and
-drives the wire down the corridor itself.
+The always-on branch toggles in every idle cycle, so it is built from small cells for power rather than speed.
+Small buffers speed up more than the core's tree from SS to FF. The branch of release 1.2 was balanced at SS
+alone, so at FF its sinks came about 19 ps ahead of the core and the skew reached 52.4 ps. In release 1.3 the
+branch must track the core over the corners:
+
+* the mean arrival of the always-on sinks within 10 ps of the core's mean at SS and at FF,
+* the always-on tree at most 0.19 mW in idle at TT (section Budgets),
+* insertion delay at most 380 ps and skew at most 45 ps over every register and macro clock pin at every corner.
+
+The means come from the project's own clock report. The branch gets its tracking from delay that scales like the
+core's, not from core-sized buffers.
 
 The path from ``core_clock_on`` to the root gate's enable is timed as a clock gating check in ``func`` at every
 corner, with no exception. The gate's clock pin is near the root and the register's clock pin is balanced with the
@@ -962,8 +994,93 @@ database, and each is held to M6 and M7.
 The rule report on the routed database gives the clock-trunk wire length by layer, the signal and clock shapes on
 reserved tracks and the padded cells that touch a neighbour. Everything outside the rules must count zero.
 
-Signals use M1 to M7, and M8 and M9 carry power. SLVT is at most 32% of the cells, and flops and clock buffers are
-LVT.
+Signals use M1 to M7, and M8 and M9 carry power. The cells' threshold voltages follow section Threshold voltages.
+
+Threshold voltages
+==================
+
+Synthesis and placement use LVT cells only. One swap stage after placement, before the clock tree, moves cells to
+RVT where their paths allow, and every later stage reads both flavours. RVT cells leak about a tenth of their LVT
+twins, as INVx2 at TT shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - INVx2 at TT, input state
+     - RVT leakage
+     - LVT leakage
+   * - A high
+     - 98.0 pW
+     - 971.5 pW
+   * - A low
+     - 106.7 pW
+     - 1,040.9 pW
+
+SLVT stays unused. The product allows it on at most 32% of the cells.
+
+Swap rule
+---------
+
+RVT cells are slower at SS, from 24% for INVx2 to 38% for FAx1 among the cells below, and the lanes are built
+mostly from the slower end of that range. The swap stage takes each cell type's delay ratio (RVT over LVT) from the
+SS Liberty of both flavours, as the largest ratio over the type's delay arcs at the middle of each table. For flops
+it also takes the growth of the setup time, the largest over the setup arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Delay ratio at SS
+   * - INVx2
+     - 1.24
+   * - BUFx2
+     - 1.29
+   * - FAx1
+     - 1.38
+   * - XOR2xp5
+     - 1.34
+   * - AOI22xp5
+     - 1.35
+   * - SDFHx1, clock to output
+     - 1.35, with setup 14 ps longer
+
+The rule is judged at SS on the placed design with ideal clocks, with a margin of 40 ps. The margin covers what
+the clock tree's skew and the routed wires take later. Release 1.2 read -36.7 ps at placement and +37.4 ps at
+sign-off after repair.
+
+* The cells are tried one at a time, the one with the most setup slack through it first. A cell's growth is its
+  type's (ratio - 1) times its own delay on its latest arc. A cell whose slack less that growth is under the margin
+  stays LVT untried. For a flop the slack at its data pin, less the setup growth, must keep the margin too.
+* A tried cell is timed again at once. It stays RVT only if the slack through it, and for a flop at its data pin,
+  still keeps the margin. Because every cell is timed after its own move, the ratios of the cells around it are
+  already in its slack.
+* Once every cell has been tried, the design is timed again. An endpoint that has fallen below the smaller of its
+  old slack and the margin gets cells of its worst path back to LVT, those with the largest growth first, until
+  their growth covers the shortfall. Where no swapped cell lies on the path, the drivers of its cells' other inputs
+  go back, since the timer carries their slower slews into the path. The rounds repeat until no endpoint is short.
+  An endpoint that met timing before the swap must still meet it. A tolerance of 1 ps covers the slews merged
+  from further off the path.
+* A swapped driver whose slew passes 80% of the 320 ps limit goes back to LVT. Repair with LVT cells then keeps
+  slew and capacitance at least 10% inside their limits, and the timing after the swap runs once more.
+
+Cells that stay LVT
+-------------------
+
+* Every cell of the clock tree: the root gate, the unit and bank gates, the core's tree, the always-on branch and
+  the test clock mux.
+* The repeater trees of ``scan_en`` and ``scan_mode``. Case analysis holds both constant in both modes, so these
+  trees show no setup slack, and their worst slew at SS is already 0.290 ns against 0.32 ns. RVT repeaters are
+  about 1.22 times slower in slew and would take it past the limit.
+* The revision ties.
+* The spare modules. The ECOs that they serve are repairs of setup or of logic, where the faster flavour serves. A
+  spare taken into use then joins a path with its usual setup margin (section Spare cells). The 1,856 spare cells
+  leak about 2.4 uW at TT in LVT, from the Liberty's leakage averaged over input states, against the cells' budget
+  of 0.10 mW. RVT would save about 2.1 uW of it.
+
+Hold cells are RVT. Hold repair after the clock tree takes RVT delay cells (HB1xp67 to HB4xp67) and buffers, which
+give 20% to 23% more delay each at FF than their LVT twins, so fewer are needed (section Budgets).
+
+Figures: see the record of the first mixed placement.
 
 Power grid and IR drop
 ======================
@@ -1037,7 +1154,7 @@ than 2.3% of its outputs, and the masks have a spread of 44 LSB with 0.3% at eac
 Root clock gate
 ---------------
 
-The testbench of release 1.1 is frozen for release 1.2 and must pass unchanged. It reads the expected ID from
+The testbench of release 1.1 is frozen for releases 1.2 and 1.3 and must pass unchanged. It reads the expected ID from
 ``penticton_pkg``, so the new REVISION needs no change to it. The root gate and its controller are covered by the
 runs below.
 
