@@ -362,20 +362,86 @@ check "routing layers" {
 }
 
 # VT MIX
+set flavours {L LVT R RVT SL SLVT}
+set flavour_masters {}
 check "vt mix" {
   set counts {L 0 R 0 SL 0}
   set other 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr counts $vt } else { incr other }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      dict incr flavour_masters [$master getName]
+    } else {
+      incr other
+    }
   }
   set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL] + $other}]
   if {!$total} { error "no standard cells" }
+  set shares {}
+  dict for {vt name} $flavours {
+    lappend shares [format "%s %.1f %%" $name [expr {100.0 * [dict get $counts $vt] / $total}]]
+  }
   set share [expr {100.0 * [dict get $counts SL] / $total}]
-  report "vt mix" [format "SLVT %.1f %% of %d cells (LVT %d, RVT %d, SLVT %d, unknown %d; limit 32 %%)" \
-    $share $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other] \
+  report "vt mix" [format "%s of %d cells (LVT %d, RVT %d, SLVT %d, unknown %d; SLVT limit 32 %%)" \
+    [join $shares ", "] $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other] \
     [expr {$share <= 32.0 && $other == 0}]
+}
+
+# Leakage of the standard cells by flavour from the TT Liberty of all three, each cell at the mean
+# of its states, since a placed design has no activity. make power gives the figures of the idle
+# windows. The timer's own power query is not used: its first call takes some two minutes here.
+check "vt leakage" {
+  if {![dict size $flavour_masters]} { error "no standard cells of a known flavour" }
+  set state_means {}
+  foreach vt [dict keys $flavours] {
+    foreach name [list SEQ_${vt}VT_TT_nldm_220123.lib INVBUF_${vt}VT_TT_nldm_220122.lib.gz \
+                    SIMPLE_${vt}VT_TT_nldm_211120.lib.gz AO_${vt}VT_TT_nldm_211120.lib.gz OA_${vt}VT_TT_nldm_211120.lib.gz] {
+      set path $platform/lib/NLDM/asap7sc7p5t_$name
+      set handle [open $path rb]
+      if {[file extension $path] eq ".gz"} { zlib push gunzip $handle }
+      set text [read $handle]
+      close $handle
+      if {![regexp {leakage_power_unit : "1pW";} $text]} { error "$name gives leakage in another unit than 1 pW" }
+      set starts [regexp -all -indices -inline {\n  cell \(([^)\s]+)\)} $text]
+      for {set index 0} {$index < [llength $starts]} {incr index 2} {
+        set from [lindex $starts $index 0]
+        lassign [lindex $starts $index+1] name_from name_to
+        set to [expr {$index + 2 < [llength $starts] ? [lindex $starts $index+2 0] : [string length $text]}]
+        set states {}
+        foreach {-> value when} [regexp -all -inline {leakage_power \(\) \{\s*value : ([-\d.eE+]+);\s*when : "([^"]*)";} \
+                                   [string range $text $from $to]] {
+          dict set states $when [expr {([dict exists $states $when] ? [dict get $states $when] : 0.0) + $value}]
+        }
+        if {![dict size $states]} continue
+        set sum 0.0
+        foreach value [dict values $states] { set sum [expr {$sum + $value}] }
+        dict set state_means [string range $text $name_from $name_to] [expr {$sum / [dict size $states]}]
+      }
+    }
+  }
+  set missing {}
+  set leakage {L 0.0 R 0.0 SL 0.0}
+  dict for {master count} $flavour_masters {
+    if {![dict exists $state_means $master]} {
+      lappend missing $master
+      continue
+    }
+    regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt
+    dict set leakage $vt [expr {[dict get $leakage $vt] + $count * [dict get $state_means $master]}]
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] masters without leakage in the TT Liberty, such as [lindex [lsort $missing] 0]"
+  }
+  set sum 0.0
+  set parts {}
+  dict for {vt name} $flavours {
+    set sum [expr {$sum + [dict get $leakage $vt]}]
+    lappend parts [format "%s %.4f" $name [expr {1e-9 * [dict get $leakage $vt]}]]
+  }
+  report "vt leakage" [format "%.4f mW at TT, %s mW (each cell at the mean of its states)" [expr {1e-9 * $sum}] \
+    [join $parts ", "]] [expr {$sum > 0.0}]
 }
 
 # SCAN CHAINS

@@ -66,6 +66,8 @@ def trace_chains(netlist, chains):
     for cell, name, body in INSTANCE.findall(netlist):
         if cell in ("module", "input", "output", "wire"):
             continue
+        if cell not in inputs and not cell.startswith("fakeram7_"):
+            raise CheckError(f"cell {cell} of {name} has no model, so its pin directions are unknown")
         pins = {pin: (net or "").strip() for pin, net in CONNECTION.findall(body)}
         if "SI" in pins and name not in spares:
             scan_flops.add(name)

@@ -6,7 +6,7 @@ set routed_def $::env(HOLD_DEF)
 set report_file $::env(HOLD_REPORT)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt {L R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $routed_def

@@ -30,9 +30,12 @@ MIN_ANNOTATED = 0.999
 SIGNOFF_AGREEMENT = 0.05
 
 # BUDGETS
-# Every idle window, at TT.
-IDLE_TOTAL_MW = 2.65
-IDLE_NON_LEAKAGE_MW = 0.35
+# Every idle window, at TT. The always-on tree's power is part of the power other than leakage, and
+# its cells' leakage is part of that of the standard cells.
+IDLE_TOTAL_MW = 2.43
+IDLE_NON_LEAKAGE_MW = 0.27
+ALWAYS_ON_TREE_MW = 0.19
+CELL_LEAKAGE_MW = 0.10
 MAX_TOGGLING_REGISTERS = 80
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -46,6 +49,11 @@ TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
 ANNOTATION_ROW = re.compile(r"^(\w+)\s+(\d+)$")
 ROOT_GATE = "u_core_gate.u_icg"
+ALWAYS_ON_ROOT = re.compile(r"^always_on_root\d*$")
+ALWAYS_ON_NET = re.compile(r"^always_on_clk\d*$")
+ALWAYS_ON_DELAY = re.compile(r"^always_on_delay\d*$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 ROOT_ENABLE = re.compile(r"^u_core_clock_control\.core_clock_on\b")
 
 # UNITS
@@ -439,17 +447,27 @@ def gate_enable_source(netlist, gate):
     return " ".join(sorted(sources)) or "none"
 
 
-def window_figures(powers, rows):
+def window_figures(powers, rows, masters):
     dynamic = {}
     leakage = {"macros": 0.0, "cells": 0.0}
+    flavours = dict.fromkeys(FLAVOURS.values(), 0.0)
+    unknown = Counter()
     for name, (internal, switching, leak) in powers.items():
         if name not in rows:
             continue
         internal_row, switching_row = rows[name]
         dynamic[internal_row] = dynamic.get(internal_row, 0.0) + internal
         dynamic[switching_row] = dynamic.get(switching_row, 0.0) + switching
-        leakage["macros" if internal_row == "macros" else "cells"] += leak
-    return dynamic, leakage
+        if internal_row == "macros":
+            leakage["macros"] += leak
+            continue
+        leakage["cells"] += leak
+        flavour = FLAVOUR.search(masters[name])
+        if flavour:
+            flavours[FLAVOURS[flavour.group(1)]] += leak
+        elif leak:
+            unknown[masters[name]] += 1
+    return dynamic, leakage, flavours, unknown
 
 
 def main():
@@ -531,6 +549,27 @@ def main():
     verdict("clock used as data", f"{len(used_as_data)} pins" + (f", such as {used_as_data[0]}" if used_as_data else ""),
             not used_as_data)
 
+    # The always-on row is every repeater on clk ahead of every gate. It must hold the branch as the
+    # clock tree step builds it, or the row's budget would judge something else.
+    always_on = {name for name, (domain, gate) in clock_cells.items() if domain == "core" and gate is None}
+    branch_roots = sorted(name for name in always_on if ALWAYS_ON_ROOT.match(name))
+    delays = sorted(name for name in netlist.master if ALWAYS_ON_DELAY.match(name))
+    problems = []
+    if len(branch_roots) != 1:
+        problems.append(f"{len(branch_roots)} always_on_root buffers on clk ahead of every gate")
+    elif not ALWAYS_ON_NET.match(netlist.output_net(branch_roots[0]) or ""):
+        problems.append(f"{branch_roots[0]} drives {netlist.output_net(branch_roots[0])}, not always_on_clk")
+    stray = [name for name in delays if name not in always_on]
+    if stray:
+        problems.append(f"{len(stray)} always_on_delay cells off the branch, such as {stray[0]}")
+    if branch_roots:
+        root_text = (f"{branch_roots[0]} ({netlist.master[branch_roots[0]]}) driving "
+                     f"{netlist.output_net(branch_roots[0])}, {len(delays)} delay cells ahead of it")
+    else:
+        root_text = "no always_on_root"
+    verdict("always-on clock tree", f"{len(always_on)} repeaters on clk ahead of every gate, {root_text}"
+            + (f" ({'; '.join(problems)})" if problems else ""), not problems)
+
     # SIMULATION AND POWER
     results = {}
 
@@ -579,8 +618,9 @@ def main():
             length_ns = float(match.group(1)) if match else 0.0
         else:
             length_ns = 0.0
-        dynamic, leakage = window_figures(powers, rows)
-        figures[window] = {"total": design_total, "dynamic": dynamic, "leakage": leakage, "length_ns": length_ns,
+        dynamic, leakage, flavours, unknown = window_figures(powers, rows, netlist.master)
+        figures[window] = {"total": design_total, "dynamic": dynamic, "leakage": leakage, "flavours": flavours,
+                           "length_ns": length_ns,
                            "powers": powers, "text": text,
                            "non_leakage": sum(internal + switching for internal, switching, _ in powers.values())}
 
@@ -637,10 +677,19 @@ def main():
         # budgets
         pclk_mw = 1e3 * dynamic.get("pclk domain", 0.0)
         non_leakage_mw = 1e3 * figures[window]["non_leakage"]
-        verdict(f"{window} total", f"{1e3 * design_total:.4f} mW (at most {IDLE_TOTAL_MW})",
+        verdict(f"{window} total", f"{1e3 * design_total:.4f} mW (at most {IDLE_TOTAL_MW:.2f})",
                 1e3 * design_total <= IDLE_TOTAL_MW)
         verdict(f"{window} non-leakage", f"{non_leakage_mw:.4f} mW, clk {non_leakage_mw - pclk_mw:.4f} and pclk "
-                f"{pclk_mw:.4f} (at most {IDLE_NON_LEAKAGE_MW})", non_leakage_mw <= IDLE_NON_LEAKAGE_MW)
+                f"{pclk_mw:.4f} (at most {IDLE_NON_LEAKAGE_MW:.2f})", non_leakage_mw <= IDLE_NON_LEAKAGE_MW)
+        always_on_mw = 1e3 * dynamic.get("always-on clock tree", 0.0)
+        verdict(f"{window} always-on tree", f"{always_on_mw:.4f} mW other than leakage (at most {ALWAYS_ON_TREE_MW:.2f})",
+                always_on_mw <= ALWAYS_ON_TREE_MW)
+        cell_leakage_mw = 1e3 * leakage["cells"]
+        flavours_text = ", ".join(f"{flavour} {1e3 * value:.4f}" for flavour, value in flavours.items())
+        unknown_text = (f"; {sum(unknown.values())} cells of no known flavour leak, such as {min(unknown)}"
+                        if unknown else "")
+        verdict(f"{window} cell leakage", f"{cell_leakage_mw:.4f} mW, {flavours_text} (at most {CELL_LEAKAGE_MW:.2f})"
+                + unknown_text, cell_leakage_mw <= CELL_LEAKAGE_MW and not unknown)
         unread = [name for name in clk_registers if f"{name}/CLK" not in pins]
         toggling = [name for name in clk_registers if f"{name}/CLK" in pins and pins[f"{name}/CLK"][1] > 0]
         by_unit = Counter(rows[name][0] for name in toggling)
@@ -665,6 +714,9 @@ def main():
         line(f"{row:<34}" + "".join(f"{1e3 * figures[w]['dynamic'].get(row, 0.0):>14.4f}" for w in windows))
     for kind in ("macros", "cells"):
         line(f"{'leakage, ' + kind:<34}" + "".join(f"{1e3 * figures[w]['leakage'][kind]:>14.4f}" for w in windows))
+    for flavour in FLAVOURS.values():
+        line(f"{'  of it, ' + flavour + ' cells':<34}"
+             + "".join(f"{1e3 * figures[w]['flavours'][flavour]:>14.4f}" for w in windows))
     line(f"{'total':<34}" + "".join(f"{1e3 * figures[w]['total']:>14.4f}" for w in windows))
     line(f"{'other than leakage':<34}" + "".join(f"{1e3 * figures[w]['non_leakage']:>14.4f}" for w in windows))
     line(f"{'  of it, toggling clk registers':<34}"
@@ -681,6 +733,7 @@ def main():
             "length_ns": figures[window]["length_ns"],
             "dynamic_mw": {row: 1e3 * value for row, value in figures[window]["dynamic"].items()},
             "leakage_mw": {kind: 1e3 * value for kind, value in figures[window]["leakage"].items()},
+            "cell_leakage_mw": {flavour: 1e3 * value for flavour, value in figures[window]["flavours"].items()},
         }
         if "toggling" in figures[window]:
             entry["toggling_registers"] = dict(Counter(rows[name][0] for name in figures[window]["toggling"]))

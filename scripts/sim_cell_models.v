@@ -9,6 +9,15 @@ module A2O1A1Ixp33_ASAP7_75t_L (Y, A1, A2, B, C);
   assign Y = (~A1 & ~B) | (~A2 & ~B) | (~C);
 endmodule
 
+module A2O1A1Ixp33_ASAP7_75t_R (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B) | (~C);
+endmodule
+
 module A2O1A1Ixp33_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1;
   input A2;
@@ -19,6 +28,16 @@ module A2O1A1Ixp33_ASAP7_75t_SL (Y, A1, A2, B, C);
 endmodule
 
 module A2O1A1O1Ixp25_ASAP7_75t_L (Y, A1, A2, B, C, D);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (~A1 & ~B & ~D) | (~A2 & ~B & ~D) | (~C & ~D);
+endmodule
+
+module A2O1A1O1Ixp25_ASAP7_75t_R (Y, A1, A2, B, C, D);
   input A1;
   input A2;
   input B;
@@ -45,6 +64,13 @@ module AND2x2_ASAP7_75t_L (Y, A, B);
   assign Y = (A & B);
 endmodule
 
+module AND2x2_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B);
+endmodule
+
 module AND2x2_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -53,6 +79,13 @@ module AND2x2_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module AND2x4_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B);
+endmodule
+
+module AND2x4_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -73,6 +106,13 @@ module AND2x6_ASAP7_75t_L (Y, A, B);
   assign Y = (A & B);
 endmodule
 
+module AND2x6_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B);
+endmodule
+
 module AND2x6_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -81,6 +121,14 @@ module AND2x6_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module AND3x1_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A & B & C);
+endmodule
+
+module AND3x1_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -104,6 +152,14 @@ module AND3x2_ASAP7_75t_L (Y, A, B, C);
   assign Y = (A & B & C);
 endmodule
 
+module AND3x2_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A & B & C);
+endmodule
+
 module AND3x2_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -120,6 +176,14 @@ module AND3x4_ASAP7_75t_L (Y, A, B, C);
   assign Y = (A & B & C);
 endmodule
 
+module AND3x4_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A & B & C);
+endmodule
+
 module AND3x4_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -129,6 +193,15 @@ module AND3x4_ASAP7_75t_SL (Y, A, B, C);
 endmodule
 
 module AND4x1_ASAP7_75t_L (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (A & B & C & D);
+endmodule
+
+module AND4x1_ASAP7_75t_R (Y, A, B, C, D);
   input A;
   input B;
   input C;
@@ -155,6 +228,15 @@ module AND4x2_ASAP7_75t_L (Y, A, B, C, D);
   assign Y = (A & B & C & D);
 endmodule
 
+module AND4x2_ASAP7_75t_R (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (A & B & C & D);
+endmodule
+
 module AND4x2_ASAP7_75t_SL (Y, A, B, C, D);
   input A;
   input B;
@@ -165,6 +247,16 @@ module AND4x2_ASAP7_75t_SL (Y, A, B, C, D);
 endmodule
 
 module AND5x1_ASAP7_75t_L (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (A & B & C & D & E);
+endmodule
+
+module AND5x1_ASAP7_75t_R (Y, A, B, C, D, E);
   input A;
   input B;
   input C;
@@ -194,6 +286,16 @@ module AND5x2_ASAP7_75t_L (Y, A, B, C, D, E);
   assign Y = (A & B & C & D & E);
 endmodule
 
+module AND5x2_ASAP7_75t_R (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (A & B & C & D & E);
+endmodule
+
 module AND5x2_ASAP7_75t_SL (Y, A, B, C, D, E);
   input A;
   input B;
@@ -205,6 +307,15 @@ module AND5x2_ASAP7_75t_SL (Y, A, B, C, D, E);
 endmodule
 
 module AO211x2_ASAP7_75t_L (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A1 & A2) | (B) | (C);
+endmodule
+
+module AO211x2_ASAP7_75t_R (Y, A1, A2, B, C);
   input A1;
   input A2;
   input B;
@@ -230,6 +341,14 @@ module AO21x1_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (A1 & A2) | (B);
 endmodule
 
+module AO21x1_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (A1 & A2) | (B);
+endmodule
+
 module AO21x1_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -239,6 +358,14 @@ module AO21x1_ASAP7_75t_SL (Y, A1, A2, B);
 endmodule
 
 module AO21x2_ASAP7_75t_L (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (A1 & A2) | (B);
+endmodule
+
+module AO21x2_ASAP7_75t_R (Y, A1, A2, B);
   input A1;
   input A2;
   input B;
@@ -264,6 +391,16 @@ module AO221x1_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
   assign Y = (A1 & A2) | (B1 & B2) | (C);
 endmodule
 
+module AO221x1_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2) | (C);
+endmodule
+
 module AO221x1_ASAP7_75t_SL (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
@@ -275,6 +412,16 @@ module AO221x1_ASAP7_75t_SL (Y, A1, A2, B1, B2, C);
 endmodule
 
 module AO221x2_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2) | (C);
+endmodule
+
+module AO221x2_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
   input B1;
@@ -305,6 +452,17 @@ module AO222x2_ASAP7_75t_L (Y, A1, A2, B1, B2, C1, C2);
   assign Y = (A1 & A2) | (B1 & B2) | (C1 & C2);
 endmodule
 
+module AO222x2_ASAP7_75t_R (Y, A1, A2, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2) | (C1 & C2);
+endmodule
+
 module AO222x2_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -317,6 +475,15 @@ module AO222x2_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
 endmodule
 
 module AO22x1_ASAP7_75t_L (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
   input A1;
   input A2;
   input B1;
@@ -343,6 +510,15 @@ module AO22x2_ASAP7_75t_L (Y, A1, A2, B1, B2);
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
+module AO22x2_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
 module AO22x2_ASAP7_75t_SL (Y, A1, A2, B1, B2);
   input A1;
   input A2;
@@ -361,6 +537,15 @@ module AO31x2_ASAP7_75t_L (Y, A1, A2, A3, B);
   assign Y = (A1 & A2 & A3) | (B);
 endmodule
 
+module AO31x2_ASAP7_75t_R (Y, A1, A2, A3, B);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B);
+endmodule
+
 module AO31x2_ASAP7_75t_SL (Y, A1, A2, A3, B);
   input A1;
   input A2;
@@ -371,6 +556,18 @@ module AO31x2_ASAP7_75t_SL (Y, A1, A2, A3, B);
 endmodule
 
 module AO322x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2) | (C1 & C2);
+endmodule
+
+module AO322x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, C1, C2);
   input A1;
   input A2;
   input A3;
@@ -404,6 +601,16 @@ module AO32x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2);
   assign Y = (A1 & A2 & A3) | (B1 & B2);
 endmodule
 
+module AO32x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2);
+endmodule
+
 module AO32x1_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2);
   input A1;
   input A2;
@@ -424,6 +631,16 @@ module AO32x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2);
   assign Y = (A1 & A2 & A3) | (B1 & B2);
 endmodule
 
+module AO32x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2);
+endmodule
+
 module AO32x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2);
   input A1;
   input A2;
@@ -435,6 +652,18 @@ module AO32x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2);
 endmodule
 
 module AO331x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C);
+endmodule
+
+module AO331x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C);
   input A1;
   input A2;
   input A3;
@@ -470,6 +699,18 @@ module AO331x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C);
   assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C);
 endmodule
 
+module AO331x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C);
+endmodule
+
 module AO331x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C);
   input A1;
   input A2;
@@ -483,6 +724,19 @@ module AO331x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C);
 endmodule
 
 module AO332x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2);
+endmodule
+
+module AO332x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
   input A3;
@@ -521,6 +775,19 @@ module AO332x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2);
 endmodule
 
+module AO332x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2);
+endmodule
+
 module AO332x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
@@ -535,6 +802,20 @@ module AO332x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2);
 endmodule
 
 module AO333x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2 & C3);
+endmodule
+
+module AO333x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
   input A3;
@@ -576,6 +857,20 @@ module AO333x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2 & C3);
 endmodule
 
+module AO333x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C1 & C2 & C3);
+endmodule
+
 module AO333x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
@@ -591,6 +886,17 @@ module AO333x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
 endmodule
 
 module AO33x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  output Y;
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3);
+endmodule
+
+module AO33x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3);
   input A1;
   input A2;
   input A3;
@@ -621,6 +927,15 @@ module AOI211x1_ASAP7_75t_L (Y, A1, A2, B, C);
   assign Y = (~A1 & ~B & ~C) | (~A2 & ~B & ~C);
 endmodule
 
+module AOI211x1_ASAP7_75t_R (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B & ~C) | (~A2 & ~B & ~C);
+endmodule
+
 module AOI211x1_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1;
   input A2;
@@ -631,6 +946,15 @@ module AOI211x1_ASAP7_75t_SL (Y, A1, A2, B, C);
 endmodule
 
 module AOI211xp5_ASAP7_75t_L (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B & ~C) | (~A2 & ~B & ~C);
+endmodule
+
+module AOI211xp5_ASAP7_75t_R (Y, A1, A2, B, C);
   input A1;
   input A2;
   input B;
@@ -656,6 +980,14 @@ module AOI21x1_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (~A1 & ~B) | (~A2 & ~B);
 endmodule
 
+module AOI21x1_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B);
+endmodule
+
 module AOI21x1_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -672,6 +1004,14 @@ module AOI21xp33_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (~A1 & ~B) | (~A2 & ~B);
 endmodule
 
+module AOI21xp33_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B);
+endmodule
+
 module AOI21xp33_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -681,6 +1021,14 @@ module AOI21xp33_ASAP7_75t_SL (Y, A1, A2, B);
 endmodule
 
 module AOI21xp5_ASAP7_75t_L (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B);
+endmodule
+
+module AOI21xp5_ASAP7_75t_R (Y, A1, A2, B);
   input A1;
   input A2;
   input B;
@@ -706,6 +1054,16 @@ module AOI221x1_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
   assign Y = (~A1 & ~B1 & ~C) | (~A1 & ~B2 & ~C) | (~A2 & ~B1 & ~C) | (~A2 & ~B2 & ~C);
 endmodule
 
+module AOI221x1_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C) | (~A1 & ~B2 & ~C) | (~A2 & ~B1 & ~C) | (~A2 & ~B2 & ~C);
+endmodule
+
 module AOI221x1_ASAP7_75t_SL (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
@@ -717,6 +1075,16 @@ module AOI221x1_ASAP7_75t_SL (Y, A1, A2, B1, B2, C);
 endmodule
 
 module AOI221xp5_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C) | (~A1 & ~B2 & ~C) | (~A2 & ~B1 & ~C) | (~A2 & ~B2 & ~C);
+endmodule
+
+module AOI221xp5_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
   input B1;
@@ -747,6 +1115,17 @@ module AOI222xp33_ASAP7_75t_L (Y, A1, A2, B1, B2, C1, C2);
   assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2);
 endmodule
 
+module AOI222xp33_ASAP7_75t_R (Y, A1, A2, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2);
+endmodule
+
 module AOI222xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -759,6 +1138,15 @@ module AOI222xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
 endmodule
 
 module AOI22x1_ASAP7_75t_L (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2);
+endmodule
+
+module AOI22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
   input A1;
   input A2;
   input B1;
@@ -785,6 +1173,15 @@ module AOI22xp33_ASAP7_75t_L (Y, A1, A2, B1, B2);
   assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2);
 endmodule
 
+module AOI22xp33_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2);
+endmodule
+
 module AOI22xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2);
   input A1;
   input A2;
@@ -803,6 +1200,15 @@ module AOI22xp5_ASAP7_75t_L (Y, A1, A2, B1, B2);
   assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2);
 endmodule
 
+module AOI22xp5_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2);
+endmodule
+
 module AOI22xp5_ASAP7_75t_SL (Y, A1, A2, B1, B2);
   input A1;
   input A2;
@@ -813,6 +1219,16 @@ module AOI22xp5_ASAP7_75t_SL (Y, A1, A2, B1, B2);
 endmodule
 
 module AOI311xp33_ASAP7_75t_L (Y, A1, A2, A3, B, C);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B & ~C) | (~A2 & ~B & ~C) | (~A3 & ~B & ~C);
+endmodule
+
+module AOI311xp33_ASAP7_75t_R (Y, A1, A2, A3, B, C);
   input A1;
   input A2;
   input A3;
@@ -841,6 +1257,15 @@ module AOI31xp33_ASAP7_75t_L (Y, A1, A2, A3, B);
   assign Y = (~A1 & ~B) | (~A2 & ~B) | (~A3 & ~B);
 endmodule
 
+module AOI31xp33_ASAP7_75t_R (Y, A1, A2, A3, B);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B) | (~A3 & ~B);
+endmodule
+
 module AOI31xp33_ASAP7_75t_SL (Y, A1, A2, A3, B);
   input A1;
   input A2;
@@ -859,6 +1284,15 @@ module AOI31xp67_ASAP7_75t_L (Y, A1, A2, A3, B);
   assign Y = (~A1 & ~B) | (~A2 & ~B) | (~A3 & ~B);
 endmodule
 
+module AOI31xp67_ASAP7_75t_R (Y, A1, A2, A3, B);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~B) | (~A2 & ~B) | (~A3 & ~B);
+endmodule
+
 module AOI31xp67_ASAP7_75t_SL (Y, A1, A2, A3, B);
   input A1;
   input A2;
@@ -869,6 +1303,17 @@ module AOI31xp67_ASAP7_75t_SL (Y, A1, A2, A3, B);
 endmodule
 
 module AOI321xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, C);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C) | (~A1 & ~B2 & ~C) | (~A2 & ~B1 & ~C) | (~A2 & ~B2 & ~C) | (~A3 & ~B1 & ~C) | (~A3 & ~B2 & ~C);
+endmodule
+
+module AOI321xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, C);
   input A1;
   input A2;
   input A3;
@@ -902,6 +1347,18 @@ module AOI322xp5_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, C1, C2);
   assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2) | (~A3 & ~B1 & ~C1) | (~A3 & ~B1 & ~C2) | (~A3 & ~B2 & ~C1) | (~A3 & ~B2 & ~C2);
 endmodule
 
+module AOI322xp5_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2) | (~A3 & ~B1 & ~C1) | (~A3 & ~B1 & ~C2) | (~A3 & ~B2 & ~C1) | (~A3 & ~B2 & ~C2);
+endmodule
+
 module AOI322xp5_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -915,6 +1372,16 @@ module AOI322xp5_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, C1, C2);
 endmodule
 
 module AOI32xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A2 & ~B1) | (~A2 & ~B2) | (~A3 & ~B1) | (~A3 & ~B2);
+endmodule
+
+module AOI32xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2);
   input A1;
   input A2;
   input A3;
@@ -946,6 +1413,18 @@ module AOI331xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1);
   assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B2 & ~C1) | (~A1 & ~B3 & ~C1) | (~A2 & ~B1 & ~C1) | (~A2 & ~B2 & ~C1) | (~A2 & ~B3 & ~C1) | (~A3 & ~B1 & ~C1) | (~A3 & ~B2 & ~C1) | (~A3 & ~B3 & ~C1);
 endmodule
 
+module AOI331xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B2 & ~C1) | (~A1 & ~B3 & ~C1) | (~A2 & ~B1 & ~C1) | (~A2 & ~B2 & ~C1) | (~A2 & ~B3 & ~C1) | (~A3 & ~B1 & ~C1) | (~A3 & ~B2 & ~C1) | (~A3 & ~B3 & ~C1);
+endmodule
+
 module AOI331xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
   input A1;
   input A2;
@@ -959,6 +1438,19 @@ module AOI331xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
 endmodule
 
 module AOI332xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A1 & ~B3 & ~C1) | (~A1 & ~B3 & ~C2) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2) | (~A2 & ~B3 & ~C1) | (~A2 & ~B3 & ~C2) | (~A3 & ~B1 & ~C1) | (~A3 & ~B1 & ~C2) | (~A3 & ~B2 & ~C1) | (~A3 & ~B2 & ~C2) | (~A3 & ~B3 & ~C1) | (~A3 & ~B3 & ~C2);
+endmodule
+
+module AOI332xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
   input A3;
@@ -998,6 +1490,20 @@ module AOI333xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B1 & ~C3) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A1 & ~B2 & ~C3) | (~A1 & ~B3 & ~C1) | (~A1 & ~B3 & ~C2) | (~A1 & ~B3 & ~C3) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B1 & ~C3) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2) | (~A2 & ~B2 & ~C3) | (~A2 & ~B3 & ~C1) | (~A2 & ~B3 & ~C2) | (~A2 & ~B3 & ~C3) | (~A3 & ~B1 & ~C1) | (~A3 & ~B1 & ~C2) | (~A3 & ~B1 & ~C3) | (~A3 & ~B2 & ~C1) | (~A3 & ~B2 & ~C2) | (~A3 & ~B2 & ~C3) | (~A3 & ~B3 & ~C1) | (~A3 & ~B3 & ~C2) | (~A3 & ~B3 & ~C3);
 endmodule
 
+module AOI333xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (~A1 & ~B1 & ~C1) | (~A1 & ~B1 & ~C2) | (~A1 & ~B1 & ~C3) | (~A1 & ~B2 & ~C1) | (~A1 & ~B2 & ~C2) | (~A1 & ~B2 & ~C3) | (~A1 & ~B3 & ~C1) | (~A1 & ~B3 & ~C2) | (~A1 & ~B3 & ~C3) | (~A2 & ~B1 & ~C1) | (~A2 & ~B1 & ~C2) | (~A2 & ~B1 & ~C3) | (~A2 & ~B2 & ~C1) | (~A2 & ~B2 & ~C2) | (~A2 & ~B2 & ~C3) | (~A2 & ~B3 & ~C1) | (~A2 & ~B3 & ~C2) | (~A2 & ~B3 & ~C3) | (~A3 & ~B1 & ~C1) | (~A3 & ~B1 & ~C2) | (~A3 & ~B1 & ~C3) | (~A3 & ~B2 & ~C1) | (~A3 & ~B2 & ~C2) | (~A3 & ~B2 & ~C3) | (~A3 & ~B3 & ~C1) | (~A3 & ~B3 & ~C2) | (~A3 & ~B3 & ~C3);
+endmodule
+
 module AOI333xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
@@ -1013,6 +1519,17 @@ module AOI333xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
 endmodule
 
 module AOI33xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  output Y;
+  assign Y = (~A1 & ~B1) | (~A1 & ~B2) | (~A1 & ~B3) | (~A2 & ~B1) | (~A2 & ~B2) | (~A2 & ~B3) | (~A3 & ~B1) | (~A3 & ~B2) | (~A3 & ~B3);
+endmodule
+
+module AOI33xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3);
   input A1;
   input A2;
   input A3;
@@ -1040,6 +1557,12 @@ module BUFx10_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx10_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx10_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1047,6 +1570,12 @@ module BUFx10_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx12_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx12_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1064,6 +1593,12 @@ module BUFx12f_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx12f_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx12f_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1071,6 +1606,12 @@ module BUFx12f_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx16f_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx16f_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1088,6 +1629,12 @@ module BUFx24_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx24_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx24_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1095,6 +1642,12 @@ module BUFx24_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx2_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx2_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1112,6 +1665,12 @@ module BUFx3_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx3_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx3_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1119,6 +1678,12 @@ module BUFx3_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx4_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx4_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1136,6 +1701,12 @@ module BUFx4f_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx4f_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx4f_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1143,6 +1714,12 @@ module BUFx4f_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx5_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx5_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1160,6 +1737,12 @@ module BUFx6f_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module BUFx6f_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module BUFx6f_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1167,6 +1750,12 @@ module BUFx6f_ASAP7_75t_SL (Y, A);
 endmodule
 
 module BUFx8_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module BUFx8_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1184,6 +1773,12 @@ module CKINVDCx10_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx10_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx10_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1191,6 +1786,12 @@ module CKINVDCx10_ASAP7_75t_SL (Y, A);
 endmodule
 
 module CKINVDCx11_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module CKINVDCx11_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -1208,6 +1809,12 @@ module CKINVDCx12_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx12_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx12_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1215,6 +1822,12 @@ module CKINVDCx12_ASAP7_75t_SL (Y, A);
 endmodule
 
 module CKINVDCx14_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module CKINVDCx14_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -1232,6 +1845,12 @@ module CKINVDCx16_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx16_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx16_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1239,6 +1858,12 @@ module CKINVDCx16_ASAP7_75t_SL (Y, A);
 endmodule
 
 module CKINVDCx20_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module CKINVDCx20_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -1256,6 +1881,12 @@ module CKINVDCx5p33_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx5p33_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx5p33_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1263,6 +1894,12 @@ module CKINVDCx5p33_ASAP7_75t_SL (Y, A);
 endmodule
 
 module CKINVDCx6p67_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module CKINVDCx6p67_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -1280,6 +1917,12 @@ module CKINVDCx8_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module CKINVDCx8_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module CKINVDCx8_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1287,6 +1930,12 @@ module CKINVDCx8_ASAP7_75t_SL (Y, A);
 endmodule
 
 module CKINVDCx9p33_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module CKINVDCx9p33_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -1301,10 +1950,16 @@ endmodule
 module DECAPx10_ASAP7_75t_L ();
 endmodule
 
+module DECAPx10_ASAP7_75t_R ();
+endmodule
+
 module DECAPx10_ASAP7_75t_SL ();
 endmodule
 
 module DECAPx1_ASAP7_75t_L ();
+endmodule
+
+module DECAPx1_ASAP7_75t_R ();
 endmodule
 
 module DECAPx1_ASAP7_75t_SL ();
@@ -1313,10 +1968,16 @@ endmodule
 module DECAPx2_ASAP7_75t_L ();
 endmodule
 
+module DECAPx2_ASAP7_75t_R ();
+endmodule
+
 module DECAPx2_ASAP7_75t_SL ();
 endmodule
 
 module DECAPx2b_ASAP7_75t_L ();
+endmodule
+
+module DECAPx2b_ASAP7_75t_R ();
 endmodule
 
 module DECAPx2b_ASAP7_75t_SL ();
@@ -1325,16 +1986,39 @@ endmodule
 module DECAPx4_ASAP7_75t_L ();
 endmodule
 
+module DECAPx4_ASAP7_75t_R ();
+endmodule
+
 module DECAPx4_ASAP7_75t_SL ();
 endmodule
 
 module DECAPx6_ASAP7_75t_L ();
 endmodule
 
+module DECAPx6_ASAP7_75t_R ();
+endmodule
+
 module DECAPx6_ASAP7_75t_SL ();
 endmodule
 
 module DFFASRHQNx1_ASAP7_75t_L (QN, CLK, D, RESETN, SETN);
+  input CLK;
+  input D;
+  input RESETN;
+  input SETN;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  wire clear_active = ~SETN;
+  wire preset_active = ~RESETN;
+  always @(posedge CLK or posedge clear_active or posedge preset_active)
+    if (clear_active) IQN <= #0.05 1'b0;
+    else if (preset_active) IQN <= #0.05 1'b1;
+    else IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (QN, CLK, D, RESETN, SETN);
   input CLK;
   input D;
   input RESETN;
@@ -1379,6 +2063,17 @@ module DFFHQNx1_ASAP7_75t_L (QN, CLK, D);
   assign QN = IQN;
 endmodule
 
+module DFFHQNx1_ASAP7_75t_R (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
 module DFFHQNx1_ASAP7_75t_SL (QN, CLK, D);
   input CLK;
   input D;
@@ -1391,6 +2086,17 @@ module DFFHQNx1_ASAP7_75t_SL (QN, CLK, D);
 endmodule
 
 module DFFHQNx2_ASAP7_75t_L (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (QN, CLK, D);
   input CLK;
   input D;
   output QN;
@@ -1423,6 +2129,17 @@ module DFFHQNx3_ASAP7_75t_L (QN, CLK, D);
   assign QN = IQN;
 endmodule
 
+module DFFHQNx3_ASAP7_75t_R (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
 module DFFHQNx3_ASAP7_75t_SL (QN, CLK, D);
   input CLK;
   input D;
@@ -1435,6 +2152,17 @@ module DFFHQNx3_ASAP7_75t_SL (QN, CLK, D);
 endmodule
 
 module DFFHQx4_ASAP7_75t_L (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @(posedge CLK)
+    IQ <= #0.05 D;
+  assign Q = IQ;
+endmodule
+
+module DFFHQx4_ASAP7_75t_R (Q, CLK, D);
   input CLK;
   input D;
   output Q;
@@ -1467,6 +2195,17 @@ module DFFLQNx1_ASAP7_75t_L (QN, CLK, D);
   assign QN = IQN;
 endmodule
 
+module DFFLQNx1_ASAP7_75t_R (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
 module DFFLQNx1_ASAP7_75t_SL (QN, CLK, D);
   input CLK;
   input D;
@@ -1479,6 +2218,17 @@ module DFFLQNx1_ASAP7_75t_SL (QN, CLK, D);
 endmodule
 
 module DFFLQNx2_ASAP7_75t_L (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
+module DFFLQNx2_ASAP7_75t_R (QN, CLK, D);
   input CLK;
   input D;
   output QN;
@@ -1511,6 +2261,17 @@ module DFFLQNx3_ASAP7_75t_L (QN, CLK, D);
   assign QN = IQN;
 endmodule
 
+module DFFLQNx3_ASAP7_75t_R (QN, CLK, D);
+  input CLK;
+  input D;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 ~D;
+  assign QN = IQN;
+endmodule
+
 module DFFLQNx3_ASAP7_75t_SL (QN, CLK, D);
   input CLK;
   input D;
@@ -1523,6 +2284,17 @@ module DFFLQNx3_ASAP7_75t_SL (QN, CLK, D);
 endmodule
 
 module DFFLQx4_ASAP7_75t_L (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @(negedge CLK)
+    IQ <= #0.05 D;
+  assign Q = IQ;
+endmodule
+
+module DFFLQx4_ASAP7_75t_R (Q, CLK, D);
   input CLK;
   input D;
   output Q;
@@ -1555,6 +2327,17 @@ module DHLx1_ASAP7_75t_L (Q, CLK, D);
   assign Q = IQ;
 endmodule
 
+module DHLx1_ASAP7_75t_R (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
 module DHLx1_ASAP7_75t_SL (Q, CLK, D);
   input CLK;
   input D;
@@ -1567,6 +2350,17 @@ module DHLx1_ASAP7_75t_SL (Q, CLK, D);
 endmodule
 
 module DHLx2_ASAP7_75t_L (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
+module DHLx2_ASAP7_75t_R (Q, CLK, D);
   input CLK;
   input D;
   output Q;
@@ -1599,6 +2393,17 @@ module DHLx3_ASAP7_75t_L (Q, CLK, D);
   assign Q = IQ;
 endmodule
 
+module DHLx3_ASAP7_75t_R (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
 module DHLx3_ASAP7_75t_SL (Q, CLK, D);
   input CLK;
   input D;
@@ -1611,6 +2416,17 @@ module DHLx3_ASAP7_75t_SL (Q, CLK, D);
 endmodule
 
 module DLLx1_ASAP7_75t_L (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (~CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
+module DLLx1_ASAP7_75t_R (Q, CLK, D);
   input CLK;
   input D;
   output Q;
@@ -1643,6 +2459,17 @@ module DLLx2_ASAP7_75t_L (Q, CLK, D);
   assign Q = IQ;
 endmodule
 
+module DLLx2_ASAP7_75t_R (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (~CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
 module DLLx2_ASAP7_75t_SL (Q, CLK, D);
   input CLK;
   input D;
@@ -1655,6 +2482,17 @@ module DLLx2_ASAP7_75t_SL (Q, CLK, D);
 endmodule
 
 module DLLx3_ASAP7_75t_L (Q, CLK, D);
+  input CLK;
+  input D;
+  output Q;
+  reg IQ;
+  wire IQN = ~IQ;
+  always @*
+    if (~CLK) IQ = D;
+  assign Q = IQ;
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, CLK, D);
   input CLK;
   input D;
   output Q;
@@ -1686,6 +2524,16 @@ module FAx1_ASAP7_75t_L (CON, SN, A, B, CI);
   assign SN = (A & B & ~CI) | (A & ~B & CI) | (~A & B & CI) | (~A & ~B & ~CI);
 endmodule
 
+module FAx1_ASAP7_75t_R (CON, SN, A, B, CI);
+  input A;
+  input B;
+  input CI;
+  output CON;
+  output SN;
+  assign CON = (~A & ~B) | (~A & ~CI) | (~B & ~CI);
+  assign SN = (A & B & ~CI) | (A & ~B & CI) | (~A & B & CI) | (~A & ~B & ~CI);
+endmodule
+
 module FAx1_ASAP7_75t_SL (CON, SN, A, B, CI);
   input A;
   input B;
@@ -1699,16 +2547,31 @@ endmodule
 module FILLER_ASAP7_75t_L ();
 endmodule
 
+module FILLER_ASAP7_75t_R ();
+endmodule
+
 module FILLER_ASAP7_75t_SL ();
 endmodule
 
 module FILLERxp5_ASAP7_75t_L ();
 endmodule
 
+module FILLERxp5_ASAP7_75t_R ();
+endmodule
+
 module FILLERxp5_ASAP7_75t_SL ();
 endmodule
 
 module HAxp5_ASAP7_75t_L (CON, SN, A, B);
+  input A;
+  input B;
+  output CON;
+  output SN;
+  assign CON = (~A) | (~B);
+  assign SN = (A & B) | (~A & ~B);
+endmodule
+
+module HAxp5_ASAP7_75t_R (CON, SN, A, B);
   input A;
   input B;
   output CON;
@@ -1732,6 +2595,12 @@ module HB1xp67_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module HB1xp67_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module HB1xp67_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1739,6 +2608,12 @@ module HB1xp67_ASAP7_75t_SL (Y, A);
 endmodule
 
 module HB2xp67_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
+module HB2xp67_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = A;
@@ -1756,6 +2631,12 @@ module HB3xp67_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module HB3xp67_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module HB3xp67_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1768,6 +2649,12 @@ module HB4xp67_ASAP7_75t_L (Y, A);
   assign Y = A;
 endmodule
 
+module HB4xp67_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = A;
+endmodule
+
 module HB4xp67_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -1775,6 +2662,17 @@ module HB4xp67_ASAP7_75t_SL (Y, A);
 endmodule
 
 module ICGx1_ASAP7_75t_L (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
+module ICGx1_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
   input SE;
@@ -1807,6 +2705,17 @@ module ICGx2_ASAP7_75t_L (GCLK, CLK, ENA, SE);
   assign GCLK = CLK & IQ;
 endmodule
 
+module ICGx2_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
 module ICGx2_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
@@ -1819,6 +2728,17 @@ module ICGx2_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
 endmodule
 
 module ICGx2p67DC_ASAP7_75t_L (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
+module ICGx2p67DC_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
   input SE;
@@ -1851,6 +2771,17 @@ module ICGx3_ASAP7_75t_L (GCLK, CLK, ENA, SE);
   assign GCLK = CLK & IQ;
 endmodule
 
+module ICGx3_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
 module ICGx3_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
@@ -1863,6 +2794,17 @@ module ICGx3_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
 endmodule
 
 module ICGx4DC_ASAP7_75t_L (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
+module ICGx4DC_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
   input SE;
@@ -1895,6 +2837,17 @@ module ICGx4_ASAP7_75t_L (GCLK, CLK, ENA, SE);
   assign GCLK = CLK & IQ;
 endmodule
 
+module ICGx4_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
 module ICGx4_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
@@ -1907,6 +2860,17 @@ module ICGx4_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
 endmodule
 
 module ICGx5_ASAP7_75t_L (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
   input SE;
@@ -1939,6 +2903,17 @@ module ICGx5p33DC_ASAP7_75t_L (GCLK, CLK, ENA, SE);
   assign GCLK = CLK & IQ;
 endmodule
 
+module ICGx5p33DC_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
 module ICGx5p33DC_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
@@ -1951,6 +2926,17 @@ module ICGx5p33DC_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
 endmodule
 
 module ICGx6p67DC_ASAP7_75t_L (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
   input SE;
@@ -1983,6 +2969,17 @@ module ICGx8DC_ASAP7_75t_L (GCLK, CLK, ENA, SE);
   assign GCLK = CLK & IQ;
 endmodule
 
+module ICGx8DC_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @*
+    if (!CLK) IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+
 module ICGx8DC_ASAP7_75t_SL (GCLK, CLK, ENA, SE);
   input CLK;
   input ENA;
@@ -2000,6 +2997,12 @@ module INVx11_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVx11_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVx11_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2007,6 +3010,12 @@ module INVx11_ASAP7_75t_SL (Y, A);
 endmodule
 
 module INVx13_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module INVx13_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -2024,6 +3033,12 @@ module INVx1_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVx1_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVx1_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2031,6 +3046,12 @@ module INVx1_ASAP7_75t_SL (Y, A);
 endmodule
 
 module INVx2_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module INVx2_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -2048,6 +3069,12 @@ module INVx3_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVx3_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVx3_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2055,6 +3082,12 @@ module INVx3_ASAP7_75t_SL (Y, A);
 endmodule
 
 module INVx4_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module INVx4_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -2072,6 +3105,12 @@ module INVx5_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVx5_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVx5_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2079,6 +3118,12 @@ module INVx5_ASAP7_75t_SL (Y, A);
 endmodule
 
 module INVx6_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module INVx6_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -2096,6 +3141,12 @@ module INVx8_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVx8_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVx8_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2103,6 +3154,12 @@ module INVx8_ASAP7_75t_SL (Y, A);
 endmodule
 
 module INVxp33_ASAP7_75t_L (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
+module INVxp33_ASAP7_75t_R (Y, A);
   input A;
   output Y;
   assign Y = ~A;
@@ -2120,6 +3177,12 @@ module INVxp67_ASAP7_75t_L (Y, A);
   assign Y = ~A;
 endmodule
 
+module INVxp67_ASAP7_75t_R (Y, A);
+  input A;
+  output Y;
+  assign Y = ~A;
+endmodule
+
 module INVxp67_ASAP7_75t_SL (Y, A);
   input A;
   output Y;
@@ -2127,6 +3190,14 @@ module INVxp67_ASAP7_75t_SL (Y, A);
 endmodule
 
 module MAJIxp5_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A & ~B) | (~A & ~C) | (~B & ~C);
+endmodule
+
+module MAJIxp5_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -2150,6 +3221,14 @@ module MAJx2_ASAP7_75t_L (Y, A, B, C);
   assign Y = (A & B) | (A & C) | (B & C);
 endmodule
 
+module MAJx2_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A & B) | (A & C) | (B & C);
+endmodule
+
 module MAJx2_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -2159,6 +3238,14 @@ module MAJx2_ASAP7_75t_SL (Y, A, B, C);
 endmodule
 
 module MAJx3_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A & B) | (A & C) | (B & C);
+endmodule
+
+module MAJx3_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -2181,6 +3268,13 @@ module NAND2x1_ASAP7_75t_L (Y, A, B);
   assign Y = (~A) | (~B);
 endmodule
 
+module NAND2x1_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
 module NAND2x1_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2189,6 +3283,13 @@ module NAND2x1_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module NAND2x1p5_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
+module NAND2x1p5_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -2209,6 +3310,13 @@ module NAND2x2_ASAP7_75t_L (Y, A, B);
   assign Y = (~A) | (~B);
 endmodule
 
+module NAND2x2_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
 module NAND2x2_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2217,6 +3325,13 @@ module NAND2x2_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module NAND2xp33_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
+module NAND2xp33_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -2237,6 +3352,13 @@ module NAND2xp5_ASAP7_75t_L (Y, A, B);
   assign Y = (~A) | (~B);
 endmodule
 
+module NAND2xp5_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
 module NAND2xp5_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2251,6 +3373,13 @@ module NAND2xp67_ASAP7_75t_L (Y, A, B);
   assign Y = (~A) | (~B);
 endmodule
 
+module NAND2xp67_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A) | (~B);
+endmodule
+
 module NAND2xp67_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2259,6 +3388,14 @@ module NAND2xp67_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module NAND3x1_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A) | (~B) | (~C);
+endmodule
+
+module NAND3x1_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -2282,6 +3419,14 @@ module NAND3x2_ASAP7_75t_L (Y, A, B, C);
   assign Y = (~A) | (~B) | (~C);
 endmodule
 
+module NAND3x2_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A) | (~B) | (~C);
+endmodule
+
 module NAND3x2_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -2291,6 +3436,14 @@ module NAND3x2_ASAP7_75t_SL (Y, A, B, C);
 endmodule
 
 module NAND3xp33_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A) | (~B) | (~C);
+endmodule
+
+module NAND3xp33_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -2315,6 +3468,15 @@ module NAND4xp25_ASAP7_75t_L (Y, A, B, C, D);
   assign Y = (~A) | (~B) | (~C) | (~D);
 endmodule
 
+module NAND4xp25_ASAP7_75t_R (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (~A) | (~B) | (~C) | (~D);
+endmodule
+
 module NAND4xp25_ASAP7_75t_SL (Y, A, B, C, D);
   input A;
   input B;
@@ -2325,6 +3487,15 @@ module NAND4xp25_ASAP7_75t_SL (Y, A, B, C, D);
 endmodule
 
 module NAND4xp75_ASAP7_75t_L (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (~A) | (~B) | (~C) | (~D);
+endmodule
+
+module NAND4xp75_ASAP7_75t_R (Y, A, B, C, D);
   input A;
   input B;
   input C;
@@ -2352,6 +3523,16 @@ module NAND5xp2_ASAP7_75t_L (Y, A, B, C, D, E);
   assign Y = (~A) | (~B) | (~C) | (~D) | (~E);
 endmodule
 
+module NAND5xp2_ASAP7_75t_R (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (~A) | (~B) | (~C) | (~D) | (~E);
+endmodule
+
 module NAND5xp2_ASAP7_75t_SL (Y, A, B, C, D, E);
   input A;
   input B;
@@ -2363,6 +3544,13 @@ module NAND5xp2_ASAP7_75t_SL (Y, A, B, C, D, E);
 endmodule
 
 module NOR2x1_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A & ~B);
+endmodule
+
+module NOR2x1_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -2383,6 +3571,13 @@ module NOR2x1p5_ASAP7_75t_L (Y, A, B);
   assign Y = (~A & ~B);
 endmodule
 
+module NOR2x1p5_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A & ~B);
+endmodule
+
 module NOR2x1p5_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2391,6 +3586,13 @@ module NOR2x1p5_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module NOR2x2_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A & ~B);
+endmodule
+
+module NOR2x2_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -2411,6 +3613,13 @@ module NOR2xp33_ASAP7_75t_L (Y, A, B);
   assign Y = (~A & ~B);
 endmodule
 
+module NOR2xp33_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A & ~B);
+endmodule
+
 module NOR2xp33_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2425,6 +3634,13 @@ module NOR2xp67_ASAP7_75t_L (Y, A, B);
   assign Y = (~A & ~B);
 endmodule
 
+module NOR2xp67_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (~A & ~B);
+endmodule
+
 module NOR2xp67_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -2433,6 +3649,14 @@ module NOR2xp67_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module NOR3x1_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A & ~B & ~C);
+endmodule
+
+module NOR3x1_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -2456,6 +3680,14 @@ module NOR3x2_ASAP7_75t_L (Y, A, B, C);
   assign Y = (~A & ~B & ~C);
 endmodule
 
+module NOR3x2_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A & ~B & ~C);
+endmodule
+
 module NOR3x2_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -2472,6 +3704,14 @@ module NOR3xp33_ASAP7_75t_L (Y, A, B, C);
   assign Y = (~A & ~B & ~C);
 endmodule
 
+module NOR3xp33_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A & ~B & ~C);
+endmodule
+
 module NOR3xp33_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -2481,6 +3721,15 @@ module NOR3xp33_ASAP7_75t_SL (Y, A, B, C);
 endmodule
 
 module NOR4xp25_ASAP7_75t_L (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (~A & ~B & ~C & ~D);
+endmodule
+
+module NOR4xp25_ASAP7_75t_R (Y, A, B, C, D);
   input A;
   input B;
   input C;
@@ -2507,6 +3756,15 @@ module NOR4xp75_ASAP7_75t_L (Y, A, B, C, D);
   assign Y = (~A & ~B & ~C & ~D);
 endmodule
 
+module NOR4xp75_ASAP7_75t_R (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (~A & ~B & ~C & ~D);
+endmodule
+
 module NOR4xp75_ASAP7_75t_SL (Y, A, B, C, D);
   input A;
   input B;
@@ -2517,6 +3775,16 @@ module NOR4xp75_ASAP7_75t_SL (Y, A, B, C, D);
 endmodule
 
 module NOR5xp2_ASAP7_75t_L (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (~A & ~B & ~C & ~D & ~E);
+endmodule
+
+module NOR5xp2_ASAP7_75t_R (Y, A, B, C, D, E);
   input A;
   input B;
   input C;
@@ -2545,6 +3813,15 @@ module O2A1O1Ixp33_ASAP7_75t_L (Y, A1, A2, B, C);
   assign Y = (~A1 & ~A2 & ~C) | (~B & ~C);
 endmodule
 
+module O2A1O1Ixp33_ASAP7_75t_R (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~C) | (~B & ~C);
+endmodule
+
 module O2A1O1Ixp33_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1;
   input A2;
@@ -2555,6 +3832,15 @@ module O2A1O1Ixp33_ASAP7_75t_SL (Y, A1, A2, B, C);
 endmodule
 
 module O2A1O1Ixp5_ASAP7_75t_L (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~C) | (~B & ~C);
+endmodule
+
+module O2A1O1Ixp5_ASAP7_75t_R (Y, A1, A2, B, C);
   input A1;
   input A2;
   input B;
@@ -2581,6 +3867,15 @@ module OA211x2_ASAP7_75t_L (Y, A1, A2, B, C);
   assign Y = (A1 & B & C) | (A2 & B & C);
 endmodule
 
+module OA211x2_ASAP7_75t_R (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A1 & B & C) | (A2 & B & C);
+endmodule
+
 module OA211x2_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1;
   input A2;
@@ -2598,6 +3893,14 @@ module OA21x2_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (A1 & B) | (A2 & B);
 endmodule
 
+module OA21x2_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (A1 & B) | (A2 & B);
+endmodule
+
 module OA21x2_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -2607,6 +3910,16 @@ module OA21x2_ASAP7_75t_SL (Y, A1, A2, B);
 endmodule
 
 module OA221x2_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (A1 & B1 & C) | (A1 & B2 & C) | (A2 & B1 & C) | (A2 & B2 & C);
+endmodule
+
+module OA221x2_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
   input B1;
@@ -2637,6 +3950,17 @@ module OA222x2_ASAP7_75t_L (Y, A1, A2, B1, B2, C1, C2);
   assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B2 & C1) | (A2 & B2 & C2);
 endmodule
 
+module OA222x2_ASAP7_75t_R (Y, A1, A2, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B2 & C1) | (A2 & B2 & C2);
+endmodule
+
 module OA222x2_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -2649,6 +3973,15 @@ module OA222x2_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
 endmodule
 
 module OA22x2_ASAP7_75t_L (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (A1 & B1) | (A1 & B2) | (A2 & B1) | (A2 & B2);
+endmodule
+
+module OA22x2_ASAP7_75t_R (Y, A1, A2, B1, B2);
   input A1;
   input A2;
   input B1;
@@ -2675,6 +4008,15 @@ module OA31x2_ASAP7_75t_L (Y, A1, A2, A3, B1);
   assign Y = (A1 & B1) | (A2 & B1) | (A3 & B1);
 endmodule
 
+module OA31x2_ASAP7_75t_R (Y, A1, A2, A3, B1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  output Y;
+  assign Y = (A1 & B1) | (A2 & B1) | (A3 & B1);
+endmodule
+
 module OA31x2_ASAP7_75t_SL (Y, A1, A2, A3, B1);
   input A1;
   input A2;
@@ -2685,6 +4027,18 @@ module OA31x2_ASAP7_75t_SL (Y, A1, A2, A3, B1);
 endmodule
 
 module OA331x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
+endmodule
+
+module OA331x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1);
   input A1;
   input A2;
   input A3;
@@ -2720,6 +4074,18 @@ module OA331x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1);
   assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
 endmodule
 
+module OA331x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
+endmodule
+
 module OA331x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
   input A1;
   input A2;
@@ -2733,6 +4099,19 @@ module OA331x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
 endmodule
 
 module OA332x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B3 & C1) | (A3 & B3 & C2);
+endmodule
+
+module OA332x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
   input A3;
@@ -2771,6 +4150,19 @@ module OA332x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B3 & C1) | (A3 & B3 & C2);
 endmodule
 
+module OA332x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B3 & C1) | (A3 & B3 & C2);
+endmodule
+
 module OA332x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
@@ -2785,6 +4177,20 @@ module OA332x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2);
 endmodule
 
 module OA333x1_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B1 & C3) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B2 & C3) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A1 & B3 & C3) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B1 & C3) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B2 & C3) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A2 & B3 & C3) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B1 & C3) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B2 & C3) | (A3 & B3 & C1) | (A3 & B3 & C2) | (A3 & B3 & C3);
+endmodule
+
+module OA333x1_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
   input A3;
@@ -2826,6 +4232,20 @@ module OA333x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B1 & C3) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B2 & C3) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A1 & B3 & C3) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B1 & C3) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B2 & C3) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A2 & B3 & C3) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B1 & C3) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B2 & C3) | (A3 & B3 & C1) | (A3 & B3 & C2) | (A3 & B3 & C3);
 endmodule
 
+module OA333x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (A1 & B1 & C1) | (A1 & B1 & C2) | (A1 & B1 & C3) | (A1 & B2 & C1) | (A1 & B2 & C2) | (A1 & B2 & C3) | (A1 & B3 & C1) | (A1 & B3 & C2) | (A1 & B3 & C3) | (A2 & B1 & C1) | (A2 & B1 & C2) | (A2 & B1 & C3) | (A2 & B2 & C1) | (A2 & B2 & C2) | (A2 & B2 & C3) | (A2 & B3 & C1) | (A2 & B3 & C2) | (A2 & B3 & C3) | (A3 & B1 & C1) | (A3 & B1 & C2) | (A3 & B1 & C3) | (A3 & B2 & C1) | (A3 & B2 & C2) | (A3 & B2 & C3) | (A3 & B3 & C1) | (A3 & B3 & C2) | (A3 & B3 & C3);
+endmodule
+
 module OA333x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
@@ -2841,6 +4261,17 @@ module OA333x2_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
 endmodule
 
 module OA33x2_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  output Y;
+  assign Y = (A1 & B1) | (A1 & B2) | (A1 & B3) | (A2 & B1) | (A2 & B2) | (A2 & B3) | (A3 & B1) | (A3 & B2) | (A3 & B3);
+endmodule
+
+module OA33x2_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3);
   input A1;
   input A2;
   input A3;
@@ -2871,6 +4302,15 @@ module OAI211xp5_ASAP7_75t_L (Y, A1, A2, B, C);
   assign Y = (~A1 & ~A2) | (~B) | (~C);
 endmodule
 
+module OAI211xp5_ASAP7_75t_R (Y, A1, A2, B, C);
+  input A1;
+  input A2;
+  input B;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B) | (~C);
+endmodule
+
 module OAI211xp5_ASAP7_75t_SL (Y, A1, A2, B, C);
   input A1;
   input A2;
@@ -2881,6 +4321,14 @@ module OAI211xp5_ASAP7_75t_SL (Y, A1, A2, B, C);
 endmodule
 
 module OAI21x1_ASAP7_75t_L (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B);
+endmodule
+
+module OAI21x1_ASAP7_75t_R (Y, A1, A2, B);
   input A1;
   input A2;
   input B;
@@ -2904,6 +4352,14 @@ module OAI21xp33_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (~A1 & ~A2) | (~B);
 endmodule
 
+module OAI21xp33_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B);
+endmodule
+
 module OAI21xp33_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -2920,6 +4376,14 @@ module OAI21xp5_ASAP7_75t_L (Y, A1, A2, B);
   assign Y = (~A1 & ~A2) | (~B);
 endmodule
 
+module OAI21xp5_ASAP7_75t_R (Y, A1, A2, B);
+  input A1;
+  input A2;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B);
+endmodule
+
 module OAI21xp5_ASAP7_75t_SL (Y, A1, A2, B);
   input A1;
   input A2;
@@ -2929,6 +4393,16 @@ module OAI21xp5_ASAP7_75t_SL (Y, A1, A2, B);
 endmodule
 
 module OAI221xp5_ASAP7_75t_L (Y, A1, A2, B1, B2, C);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B1 & ~B2) | (~C);
+endmodule
+
+module OAI221xp5_ASAP7_75t_R (Y, A1, A2, B1, B2, C);
   input A1;
   input A2;
   input B1;
@@ -2959,6 +4433,17 @@ module OAI222xp33_ASAP7_75t_L (Y, A1, A2, B1, B2, C1, C2);
   assign Y = (~A1 & ~A2) | (~B1 & ~B2) | (~C1 & ~C2);
 endmodule
 
+module OAI222xp33_ASAP7_75t_R (Y, A1, A2, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B1 & ~B2) | (~C1 & ~C2);
+endmodule
+
 module OAI222xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -2971,6 +4456,15 @@ module OAI222xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2, C1, C2);
 endmodule
 
 module OAI22x1_ASAP7_75t_L (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B1 & ~B2);
+endmodule
+
+module OAI22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
   input A1;
   input A2;
   input B1;
@@ -2997,6 +4491,15 @@ module OAI22xp33_ASAP7_75t_L (Y, A1, A2, B1, B2);
   assign Y = (~A1 & ~A2) | (~B1 & ~B2);
 endmodule
 
+module OAI22xp33_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B1 & ~B2);
+endmodule
+
 module OAI22xp33_ASAP7_75t_SL (Y, A1, A2, B1, B2);
   input A1;
   input A2;
@@ -3015,6 +4518,15 @@ module OAI22xp5_ASAP7_75t_L (Y, A1, A2, B1, B2);
   assign Y = (~A1 & ~A2) | (~B1 & ~B2);
 endmodule
 
+module OAI22xp5_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  input A1;
+  input A2;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~A2) | (~B1 & ~B2);
+endmodule
+
 module OAI22xp5_ASAP7_75t_SL (Y, A1, A2, B1, B2);
   input A1;
   input A2;
@@ -3025,6 +4537,16 @@ module OAI22xp5_ASAP7_75t_SL (Y, A1, A2, B1, B2);
 endmodule
 
 module OAI311xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, C1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input C1;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1) | (~C1);
+endmodule
+
+module OAI311xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, C1);
   input A1;
   input A2;
   input A3;
@@ -3053,6 +4575,15 @@ module OAI31xp33_ASAP7_75t_L (Y, A1, A2, A3, B);
   assign Y = (~A1 & ~A2 & ~A3) | (~B);
 endmodule
 
+module OAI31xp33_ASAP7_75t_R (Y, A1, A2, A3, B);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B);
+endmodule
+
 module OAI31xp33_ASAP7_75t_SL (Y, A1, A2, A3, B);
   input A1;
   input A2;
@@ -3071,6 +4602,15 @@ module OAI31xp67_ASAP7_75t_L (Y, A1, A2, A3, B);
   assign Y = (~A1 & ~A2 & ~A3) | (~B);
 endmodule
 
+module OAI31xp67_ASAP7_75t_R (Y, A1, A2, A3, B);
+  input A1;
+  input A2;
+  input A3;
+  input B;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B);
+endmodule
+
 module OAI31xp67_ASAP7_75t_SL (Y, A1, A2, A3, B);
   input A1;
   input A2;
@@ -3081,6 +4621,17 @@ module OAI31xp67_ASAP7_75t_SL (Y, A1, A2, A3, B);
 endmodule
 
 module OAI321xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, C);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input C;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2) | (~C);
+endmodule
+
+module OAI321xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, C);
   input A1;
   input A2;
   input A3;
@@ -3114,6 +4665,18 @@ module OAI322xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, C1, C2);
   assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2) | (~C1 & ~C2);
 endmodule
 
+module OAI322xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2) | (~C1 & ~C2);
+endmodule
+
 module OAI322xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, C1, C2);
   input A1;
   input A2;
@@ -3127,6 +4690,16 @@ module OAI322xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, C1, C2);
 endmodule
 
 module OAI32xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2);
+endmodule
+
+module OAI32xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2);
   input A1;
   input A2;
   input A3;
@@ -3158,6 +4731,18 @@ module OAI331xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1);
   assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3) | (~C1);
 endmodule
 
+module OAI331xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3) | (~C1);
+endmodule
+
 module OAI331xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
   input A1;
   input A2;
@@ -3171,6 +4756,19 @@ module OAI331xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1);
 endmodule
 
 module OAI332xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3) | (~C1 & ~C2);
+endmodule
+
+module OAI332xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2);
   input A1;
   input A2;
   input A3;
@@ -3210,6 +4808,20 @@ module OAI333xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3) | (~C1 & ~C2 & ~C3);
 endmodule
 
+module OAI333xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  input C1;
+  input C2;
+  input C3;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3) | (~C1 & ~C2 & ~C3);
+endmodule
+
 module OAI333xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
   input A1;
   input A2;
@@ -3225,6 +4837,17 @@ module OAI333xp33_ASAP7_75t_SL (Y, A1, A2, A3, B1, B2, B3, C1, C2, C3);
 endmodule
 
 module OAI33xp33_ASAP7_75t_L (Y, A1, A2, A3, B1, B2, B3);
+  input A1;
+  input A2;
+  input A3;
+  input B1;
+  input B2;
+  input B3;
+  output Y;
+  assign Y = (~A1 & ~A2 & ~A3) | (~B1 & ~B2 & ~B3);
+endmodule
+
+module OAI33xp33_ASAP7_75t_R (Y, A1, A2, A3, B1, B2, B3);
   input A1;
   input A2;
   input A3;
@@ -3253,6 +4876,13 @@ module OR2x2_ASAP7_75t_L (Y, A, B);
   assign Y = (A) | (B);
 endmodule
 
+module OR2x2_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A) | (B);
+endmodule
+
 module OR2x2_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -3261,6 +4891,13 @@ module OR2x2_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module OR2x4_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A) | (B);
+endmodule
+
+module OR2x4_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -3281,6 +4918,13 @@ module OR2x6_ASAP7_75t_L (Y, A, B);
   assign Y = (A) | (B);
 endmodule
 
+module OR2x6_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A) | (B);
+endmodule
+
 module OR2x6_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -3289,6 +4933,14 @@ module OR2x6_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module OR3x1_ASAP7_75t_L (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A) | (B) | (C);
+endmodule
+
+module OR3x1_ASAP7_75t_R (Y, A, B, C);
   input A;
   input B;
   input C;
@@ -3312,6 +4964,14 @@ module OR3x2_ASAP7_75t_L (Y, A, B, C);
   assign Y = (A) | (B) | (C);
 endmodule
 
+module OR3x2_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A) | (B) | (C);
+endmodule
+
 module OR3x2_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -3328,6 +4988,14 @@ module OR3x4_ASAP7_75t_L (Y, A, B, C);
   assign Y = (A) | (B) | (C);
 endmodule
 
+module OR3x4_ASAP7_75t_R (Y, A, B, C);
+  input A;
+  input B;
+  input C;
+  output Y;
+  assign Y = (A) | (B) | (C);
+endmodule
+
 module OR3x4_ASAP7_75t_SL (Y, A, B, C);
   input A;
   input B;
@@ -3337,6 +5005,15 @@ module OR3x4_ASAP7_75t_SL (Y, A, B, C);
 endmodule
 
 module OR4x1_ASAP7_75t_L (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (A) | (B) | (C) | (D);
+endmodule
+
+module OR4x1_ASAP7_75t_R (Y, A, B, C, D);
   input A;
   input B;
   input C;
@@ -3363,6 +5040,15 @@ module OR4x2_ASAP7_75t_L (Y, A, B, C, D);
   assign Y = (A) | (B) | (C) | (D);
 endmodule
 
+module OR4x2_ASAP7_75t_R (Y, A, B, C, D);
+  input A;
+  input B;
+  input C;
+  input D;
+  output Y;
+  assign Y = (A) | (B) | (C) | (D);
+endmodule
+
 module OR4x2_ASAP7_75t_SL (Y, A, B, C, D);
   input A;
   input B;
@@ -3373,6 +5059,16 @@ module OR4x2_ASAP7_75t_SL (Y, A, B, C, D);
 endmodule
 
 module OR5x1_ASAP7_75t_L (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (A) | (B) | (C) | (D) | (E);
+endmodule
+
+module OR5x1_ASAP7_75t_R (Y, A, B, C, D, E);
   input A;
   input B;
   input C;
@@ -3402,6 +5098,16 @@ module OR5x2_ASAP7_75t_L (Y, A, B, C, D, E);
   assign Y = (A) | (B) | (C) | (D) | (E);
 endmodule
 
+module OR5x2_ASAP7_75t_R (Y, A, B, C, D, E);
+  input A;
+  input B;
+  input C;
+  input D;
+  input E;
+  output Y;
+  assign Y = (A) | (B) | (C) | (D) | (E);
+endmodule
+
 module OR5x2_ASAP7_75t_SL (Y, A, B, C, D, E);
   input A;
   input B;
@@ -3413,6 +5119,19 @@ module OR5x2_ASAP7_75t_SL (Y, A, B, C, D, E);
 endmodule
 
 module SDFHx1_ASAP7_75t_L (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
+module SDFHx1_ASAP7_75t_R (QN, CLK, D, SE, SI);
   input CLK;
   input D;
   input SE;
@@ -3451,6 +5170,19 @@ module SDFHx2_ASAP7_75t_L (QN, CLK, D, SE, SI);
   assign QN = IQN;
 endmodule
 
+module SDFHx2_ASAP7_75t_R (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
 module SDFHx2_ASAP7_75t_SL (QN, CLK, D, SE, SI);
   input CLK;
   input D;
@@ -3465,6 +5197,19 @@ module SDFHx2_ASAP7_75t_SL (QN, CLK, D, SE, SI);
 endmodule
 
 module SDFHx3_ASAP7_75t_L (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, CLK, D, SE, SI);
   input CLK;
   input D;
   input SE;
@@ -3503,6 +5248,19 @@ module SDFHx4_ASAP7_75t_L (QN, CLK, D, SE, SI);
   assign QN = IQN;
 endmodule
 
+module SDFHx4_ASAP7_75t_R (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(posedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
 module SDFHx4_ASAP7_75t_SL (QN, CLK, D, SE, SI);
   input CLK;
   input D;
@@ -3517,6 +5275,19 @@ module SDFHx4_ASAP7_75t_SL (QN, CLK, D, SE, SI);
 endmodule
 
 module SDFLx1_ASAP7_75t_L (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
+module SDFLx1_ASAP7_75t_R (QN, CLK, D, SE, SI);
   input CLK;
   input D;
   input SE;
@@ -3555,6 +5326,19 @@ module SDFLx2_ASAP7_75t_L (QN, CLK, D, SE, SI);
   assign QN = IQN;
 endmodule
 
+module SDFLx2_ASAP7_75t_R (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
 module SDFLx2_ASAP7_75t_SL (QN, CLK, D, SE, SI);
   input CLK;
   input D;
@@ -3569,6 +5353,19 @@ module SDFLx2_ASAP7_75t_SL (QN, CLK, D, SE, SI);
 endmodule
 
 module SDFLx3_ASAP7_75t_L (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
+module SDFLx3_ASAP7_75t_R (QN, CLK, D, SE, SI);
   input CLK;
   input D;
   input SE;
@@ -3607,6 +5404,19 @@ module SDFLx4_ASAP7_75t_L (QN, CLK, D, SE, SI);
   assign QN = IQN;
 endmodule
 
+module SDFLx4_ASAP7_75t_R (QN, CLK, D, SE, SI);
+  input CLK;
+  input D;
+  input SE;
+  input SI;
+  output QN;
+  reg IQN;
+  wire IQNN = ~IQN;
+  always @(negedge CLK)
+    IQN <= #0.05 (~D & ~SE) | (~D & ~SI) | (SE & ~SI);
+  assign QN = IQN;
+endmodule
+
 module SDFLx4_ASAP7_75t_SL (QN, CLK, D, SE, SI);
   input CLK;
   input D;
@@ -3623,16 +5433,27 @@ endmodule
 module TAPCELL_ASAP7_75t_L ();
 endmodule
 
+module TAPCELL_ASAP7_75t_R ();
+endmodule
+
 module TAPCELL_ASAP7_75t_SL ();
 endmodule
 
 module TAPCELL_WITH_FILLER_ASAP7_75t_L ();
 endmodule
 
+module TAPCELL_WITH_FILLER_ASAP7_75t_R ();
+endmodule
+
 module TAPCELL_WITH_FILLER_ASAP7_75t_SL ();
 endmodule
 
 module TIEHIx1_ASAP7_75t_L (H);
+  output H;
+  assign H = 1;
+endmodule
+
+module TIEHIx1_ASAP7_75t_R (H);
   output H;
   assign H = 1;
 endmodule
@@ -3647,12 +5468,24 @@ module TIELOx1_ASAP7_75t_L (L);
   assign L = 0;
 endmodule
 
+module TIELOx1_ASAP7_75t_R (L);
+  output L;
+  assign L = 0;
+endmodule
+
 module TIELOx1_ASAP7_75t_SL (L);
   output L;
   assign L = 0;
 endmodule
 
 module XNOR2x1_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B) | (~A & ~B);
+endmodule
+
+module XNOR2x1_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -3673,6 +5506,13 @@ module XNOR2x2_ASAP7_75t_L (Y, A, B);
   assign Y = (A & B) | (~A & ~B);
 endmodule
 
+module XNOR2x2_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B) | (~A & ~B);
+endmodule
+
 module XNOR2x2_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -3681,6 +5521,13 @@ module XNOR2x2_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module XNOR2xp5_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & B) | (~A & ~B);
+endmodule
+
+module XNOR2xp5_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;
@@ -3701,6 +5548,13 @@ module XOR2x1_ASAP7_75t_L (Y, A, B);
   assign Y = (A & ~B) | (~A & B);
 endmodule
 
+module XOR2x1_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & ~B) | (~A & B);
+endmodule
+
 module XOR2x1_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -3715,6 +5569,13 @@ module XOR2x2_ASAP7_75t_L (Y, A, B);
   assign Y = (A & ~B) | (~A & B);
 endmodule
 
+module XOR2x2_ASAP7_75t_R (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & ~B) | (~A & B);
+endmodule
+
 module XOR2x2_ASAP7_75t_SL (Y, A, B);
   input A;
   input B;
@@ -3723,6 +5584,13 @@ module XOR2x2_ASAP7_75t_SL (Y, A, B);
 endmodule
 
 module XOR2xp5_ASAP7_75t_L (Y, A, B);
+  input A;
+  input B;
+  output Y;
+  assign Y = (A & ~B) | (~A & B);
+endmodule
+
+module XOR2xp5_ASAP7_75t_R (Y, A, B);
   input A;
   input B;
   output Y;

@@ -9,7 +9,7 @@ work=${LISTS_WORK:-build/penticton/checks/handoff_lists}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lefs=$PLATFORM_DIR/lef
 options=${CHECK_OPTIONS:---tech-lef $lefs/asap7_tech_1x_201209.lef --cell-lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef \
-$lefs/fakeram7_256x256.lef $lefs/fakeram7_64x256.lef}
+$lefs/asap7sc7p5t_28_R_1x_220121a.lef $lefs/fakeram7_256x256.lef $lefs/fakeram7_64x256.lef}
 mkdir -p "$work"
 passed=0
 failed=0

@@ -28,10 +28,32 @@ def macro_turned(source, target):
     Path(target).write_text(text)
 
 
+def slvt_heavy(source, target):
+    # Every second standard cell becomes SLVT, far above the limit of 32 %.
+    cell = re.compile(r"^(\s+- \S+ (?!TAPCELL|FILLER)\w+_ASAP7_75t_)(?:L|R)( .*)$", re.S)
+    count = 0
+    section = False
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("COMPONENTS "):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                section = False
+            elif section:
+                match = cell.match(line)
+                if match:
+                    count += 1
+                    if count % 2:
+                        line = f"{match.group(1)}SL{match.group(2)}"
+            writer.write(line)
+    if count < 2:
+        sys.exit("cannot make the bad input: no standard cells in the DEF")
+
+
 def scan_input_tied(source, target):
     text = Path(source).read_text()
     # Spare flops come first in the netlist and are off the chains, so they are passed over.
-    text = edit(text, r"(SDFHx\d_ASAP7_75t_L (?!spare_)\S+\s+\((?:[^;]*?)\.SI\()(?!scan_in)[^)]+\)",
+    text = edit(text, r"(SDFHx\d_ASAP7_75t_(?:SL|L|R) (?!spare_)\S+\s+\((?:[^;]*?)\.SI\()(?!scan_in)[^)]+\)",
                 r"\g<1>1'b0)", "a chained scan flop fed by another")
     Path(target).write_text(text)
 
@@ -39,7 +61,7 @@ def scan_input_tied(source, target):
 def scan_enable_tied(source, target):
     text = Path(source).read_text()
     middle = len(text) // 2
-    tail = edit(text[middle:], r"(SDFHx\d_ASAP7_75t_L (?!spare_)\S+\s+\((?:[^;]*?)\.SE\()[^)]+\)",
+    tail = edit(text[middle:], r"(SDFHx\d_ASAP7_75t_(?:SL|L|R) (?!spare_)\S+\s+\((?:[^;]*?)\.SE\()[^)]+\)",
                 r"\g<1>1'b0)", "a scan flop after the middle of the netlist")
     Path(target).write_text(text[:middle] + tail)
 
@@ -71,12 +93,12 @@ def scan_unbalanced(source, target):
     first, second = chains[0][0][100], chains[1][0][1000]
     nets = {}
     for name in (first, second):
-        match = re.search(rf"^\s*SDFHx\d_ASAP7_75t_L {re.escape(name)}\s+\((?:[^;]*?)\.SI\(([^)]+)\)", text, re.M)
+        match = re.search(rf"^\s*SDFHx\d_ASAP7_75t_(?:SL|L|R) {re.escape(name)}\s+\((?:[^;]*?)\.SI\(([^)]+)\)", text, re.M)
         if not match:
             sys.exit(f"cannot make the bad input: no SI pin on {name}")
         nets[name] = match.group(1).strip()
     for name, other in ((first, second), (second, first)):
-        text = edit(text, rf"^(\s*SDFHx\d_ASAP7_75t_L {re.escape(name)}\s+\((?:[^;]*?)\.SI\()[^)]+\)",
+        text = edit(text, rf"^(\s*SDFHx\d_ASAP7_75t_(?:SL|L|R) {re.escape(name)}\s+\((?:[^;]*?)\.SI\()[^)]+\)",
                     lambda match: match.group(1) + nets[other] + " )", f"the SI pin of {name}")
     # The two tails now end at each other's output port, so the ports trade their nets too.
     text = re.sub(r"\bscan_out\[([01])\]", lambda match: f"scan_out[{1 - int(match.group(1))}]", text)
@@ -128,6 +150,7 @@ def revision_none_wired(source, target):
 KINDS = {
     "pin": pin_on_wrong_edge,
     "orientation": macro_turned,
+    "slvt": slvt_heavy,
     "scan-input": scan_input_tied,
     "scan-enable": scan_enable_tied,
     "scan-unbalanced": scan_unbalanced,

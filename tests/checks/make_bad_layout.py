@@ -167,8 +167,10 @@ def abutting_target(source, widths, units):
     for row in rows.values():
         row.sort()
         for (x, name, master), (next_x, next_name, _) in zip(row, row[1:]):
-            if not master.startswith("SDFH") or master not in widths:
+            if not master.startswith("SDFH"):
                 continue
+            if master not in widths:
+                sys.exit(f"cannot make the bad layout: {master} of {name} is in no --lef")
             width = round(widths[master] * units)
             if next_x - (x + width) > 0:
                 return name, next_x - width, next_name

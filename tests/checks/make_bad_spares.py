@@ -88,7 +88,7 @@ def spare_in_chain(source, target):
     chains = check_scan.trace_chains(text, int(check_scan.settings_value("scan_chains")))
     second = chains[0][0][1]
     spare = sorted(check_scan.spare_flops(text))[0]
-    flop = r"^(\s*SDFHx\d_ASAP7_75t_L {}\s+\((?:[^;]*?)\.{}\()([^)]*)\)"
+    flop = r"^(\s*SDFHx\d_ASAP7_75t_(?:SL|L|R) {}\s+\((?:[^;]*?)\.{}\()([^)]*)\)"
     match = re.search(flop.format(re.escape(second), "SI"), text, re.M)
     if not match:
         sys.exit(f"cannot make the bad input: no SI pin on {second}")

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 routed_def=${ROUTED_DEF:-build/penticton/final/penticton.def}
 work=${RULES_WORK:-build/rules/selftest}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-cell_lef=$PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef
+cell_lefs=(--lef "$PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef")
 mkdir -p "$work"
 passed=0
 failed=0
@@ -36,7 +36,7 @@ expect_failure() {
 # escaped for a pattern.
 make_bad() {
     local what
-    if ! what=$(python3 tests/checks/make_bad_layout.py "$1" "$routed_def" "$2" --lef "$cell_lef"); then
+    if ! what=$(python3 tests/checks/make_bad_layout.py "$1" "$routed_def" "$2" "${cell_lefs[@]}"); then
         echo "$1: bad layout not made" >&2
         return 1
     fi

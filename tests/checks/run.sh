@@ -39,6 +39,10 @@ if make_bad orientation "$placed_def" "$work/orientation.def"; then
     expect_failure macro_turned '^macro orientation .*not mirrored.*FAIL$' \
         env PLACED_DEF="$work/orientation.def" openroad -no_init -exit scripts/check_floorplan.tcl
 fi
+if make_bad slvt "$placed_def" "$work/slvt.def"; then
+    expect_failure slvt_above_limit '^vt mix +LVT [0-9.]+ %, RVT [0-9.]+ %, SLVT (3[3-9]|[4-9][0-9])\.[0-9] % .*FAIL$' \
+        env PLACED_DEF="$work/slvt.def" openroad -no_init -exit scripts/check_floorplan.tcl
+fi
 expect_failure missing_def '^design .*unreadable' \
     env PLACED_DEF="$work/none.def" openroad -no_init -exit scripts/check_floorplan.tcl
 
