@@ -5,8 +5,10 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 EQUIV_MEMORY_GB ?= 8
 
-# The same libraries as synthesis, the macros last.
-EQUIV_LIBERTY = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+# The libraries of synthesis and the RVT ones that the threshold-voltage swap brings in, the
+# macros last.
+EQUIV_VT = $(SYNTH_VT) $(filter-out $(SYNTH_VT),R)
+EQUIV_LIBERTY = $(foreach vt,$(EQUIV_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
     AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

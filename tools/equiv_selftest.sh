@@ -29,7 +29,7 @@ bad=$work/in/and_or.v
 # The cell is taken from the register port, which always runs. Behind the root gate of release 1.2
 # the core's clock starts only after a wake, and the first datapath AND gate gave no trace at a port
 # within the budget (exit 2).
-sed '0,/^ AND2x2_ASAP7_75t_L \\u_apb_regs\./s// OR2x2_ASAP7_75t_L \\u_apb_regs./' "$good" > "$bad"
+sed -E '0,/^ AND2x2_ASAP7_75t_(L|R) \\u_apb_regs\./s// OR2x2_ASAP7_75t_\1 \\u_apb_regs./' "$good" > "$bad"
 changed=$(diff "$good" "$bad" | grep -c '^>')
 if [ "$changed" -eq 1 ]; then
     diff "$good" "$bad" | grep '^>'
