@@ -962,7 +962,19 @@ branch must track the core over the corners:
 * insertion delay at most 380 ps and skew at most 45 ps over every register and macro clock pin at every corner.
 
 The means come from the project's own clock report. The branch gets its tracking from delay that scales like the
-core's, not from core-sized buffers.
+core's, not from core-sized buffers. Wire delay is the same at SS and FF, while every cell of the kit slows down
+by 1.7 times or more from FF to SS, and small buffers on heavy loads by about 2.1 times against the core's 1.65. We
+therefore upsize the branch's top buffer to a BUFx8, which gives up delay with a high ratio, and move it down
+from the pin in steps of 2.5 um, which lengthens the trunk wire above it. BUFx2 delay cells at the pin fill in.
+For each count of delay cells, fewest first, the top buffer steps down until the gaps to the core's mean at SS
+and FF add up to zero or more, and of that step and the one before we keep the one with the smaller larger gap.
+Routing then moves both gaps by about -3 ps at SS and -1.5 ps at FF.
+
+The tree builder runs without timing. Timed, it delayed the branches of the near-critical registers that the
+threshold-voltage swap leaves, and took the core's mean about 11 ps later, past what the insertion limit allows.
+The two BUFx24 that it puts in a row behind the root gate are removed. The macros' clock pins, at the far end of
+their channels, then come out ahead of every register, and each such macro gets one to three copies of the buffer
+that drives it, about 24 ps each at SS once routed, as many as bring it just past the earliest register.
 
 The path from ``core_clock_on`` to the root gate's enable is timed as a clock gating check in ``func`` at every
 corner, with no exception. The gate's clock pin is near the root and the register's clock pin is balanced with the

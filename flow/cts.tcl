@@ -23,8 +23,11 @@ pad_rule_cells
 # The platform's clock wire estimate is far above the layers that the tree uses.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+
+# Timed, the builder delayed the branches of the swap's near-critical registers on purpose and took
+# the core's mean 11 ps later, past what the insertion limit leaves; setup repair follows anyway.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none -no_timing
 
 # ROOT GATE
 # The tree builder puts a root buffer between the clk pin and the root gate beside it, which
@@ -58,8 +61,7 @@ detailed_placement
 
 # ALWAYS-ON BRANCH
 # Balanced against the core, the builder's always-on branch is 57 large buffers that toggle
-# through every idle cycle. It is built again from small buffers, which are slow on the long
-# wires anyway, and the rest of the delay is a short chain at the pin.
+# through every idle cycle. It is built again from small buffers below a BUFx4 at the pin.
 lassign [always_on_branch] branch_buffers branch_loads
 remove_buffers {*}[lmap inst $branch_buffers { $inst getName }]
 lassign [always_on_branch] branch_buffers branch_loads
@@ -70,26 +72,77 @@ set always_on_root [insert_buffer -buffer_cell $always_on_root_buffer -load_pins
 set always_on_net [[$always_on_root findITerm Y] getNet]
 detailed_placement
 clock_tree_synthesis -clk_nets [$always_on_net getName] -buf_list $always_on_buffers -root_buf $always_on_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $always_on_max_skew -max_slew $clock_max_slew -apply_ndr none -no_timing
 detailed_placement
 
+# Small buffers on heavy loads slow down about 2.1 times from FF to SS, the core's path about 1.65
+# times, so a branch padded with cells alone meets the core at one corner only. The top buffer,
+# which drives the level-one buffers over some 35 fF, is upsized, and the delay that it gave up
+# comes back mostly as trunk wire, whose delay is the same at both corners.
+set top [lindex [net_input_insts $always_on_net] 0]
+replace_cell [$top getName] $always_on_top_buffer
 set always_on_pins [clock_pins_below $always_on_net]
 set core_pins [clock_pins_below [[$root findITerm GCLK] getNet]]
 estimate_parasitics -placement
-set core_mean [mean_arrival $core_pins slow]
-set always_on_mean [mean_arrival $always_on_pins slow]
-puts [format "always-on branch: %d buffers, %d sinks at %.1f ps against the core's %d at %.1f ps" \
-  [llength [lindex [always_on_branch] 0]] [llength $always_on_pins] $always_on_mean [llength $core_pins] $core_mean]
-set chain 0
-while {$core_mean - $always_on_mean > $always_on_step / 2.0} {
-  if {[incr chain] > 16} { error "always-on branch still [format %.1f [expr {$core_mean - $always_on_mean}]] ps early" }
-  insert_buffer -buffer_cell $always_on_delay_cell -load_pins [list [$always_on_root getName]/A] -location [clock_pin_spot] \
-    -buffer_name always_on_delay -net_name always_on_delay
-  detailed_placement
-  estimate_parasitics -placement
-  set always_on_mean [mean_arrival $always_on_pins slow]
+set core_means [lmap scene {slow fast} { mean_arrival $core_pins $scene }]
+puts [format "always-on branch: %d buffers, %d sinks at %.1f ps against the core's %d at %.1f ps at SS" \
+  [llength [lindex [always_on_branch] 0]] [llength $always_on_pins] [mean_arrival $always_on_pins slow] \
+  [llength $core_pins] [lindex $core_means 0]]
+
+# TRACKING
+# The top buffer steps away from the pin, which lengthens the trunk above it, and delay cells at
+# the pin add delay that grows more from FF to SS than the core's. For each number of cells,
+# fewest first, the top buffer steps down until the gaps to the core at SS and FF add up to zero
+# or more, or until the rows below end; of that step and the one before, the one whose larger gap
+# is smaller is kept.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [$top getLocation] top_x top_y
+set chain {}
+set tried {}
+while {1} {
+  set last_y ""
+  for {set shift 0.0} {$shift <= $always_on_top_reach} {set shift [expr {$shift + $always_on_top_step}]} {
+    $top setLocation $top_x [expr {round($top_y - $shift * $dbu)}]
+    detailed_placement
+    set y [lindex [$top getLocation] 1]
+    if {$last_y ne "" && $y >= $last_y} break
+    set last_y $y
+    estimate_parasitics -placement
+    set gaps [lmap scene {slow fast} core $core_means { expr {[mean_arrival $always_on_pins $scene] - $core} }]
+    lappend tried [list [llength $chain] $shift {*}$gaps]
+    puts [format "always-on branch: %d delay cells, top buffer %.1f um down, %+.1f ps at SS and %+.1f ps at FF" \
+      [llength $chain] [expr {($top_y - $y) / double($dbu)}] {*}$gaps]
+    if {[tcl::mathop::+ {*}$gaps] >= 0} break
+  }
+  if {[tcl::mathop::+ {*}[lrange [lindex $tried end] 2 3]] >= 0} break
+  if {[llength $chain] >= $always_on_chain_limit} {
+    error "always-on branch still early with $always_on_chain_limit delay cells: [lrange [lindex $tried end] 2 3] ps"
+  }
+  lappend chain [insert_buffer -buffer_cell $always_on_delay_cell -load_pins [list [$always_on_root getName]/A] \
+    -location [clock_pin_spot] -buffer_name always_on_delay -net_name always_on_delay]
 }
-puts [format "always-on delay chain: %d cells, sinks at %.1f ps against the core's %.1f ps" $chain $always_on_mean $core_mean]
+proc worst_gap {entry} { tcl::mathfunc::max {*}[lmap gap [lrange $entry 2 3] { expr {abs($gap)} }] }
+set kept [lindex $tried end]
+if {[llength $tried] > 1} {
+  set before [lindex $tried end-1]
+  if {[worst_gap $before] < [worst_gap $kept]} { set kept $before }
+}
+lassign $kept cells shift
+if {$cells < [llength $chain]} {
+  remove_buffers [[lindex $chain end] getName]
+  set chain [lrange $chain 0 end-1]
+}
+$top setLocation $top_x [expr {round($top_y - $shift * $dbu)}]
+detailed_placement
+estimate_parasitics -placement
+set always_on_means [lmap scene {slow fast} { mean_arrival $always_on_pins $scene }]
+puts [format "always-on branch kept: %d delay cells, top buffer %.1f um down, sinks at %.1f and %.1f ps against the core's %.1f and %.1f ps at SS and FF" \
+  [llength $chain] [expr {($top_y - [lindex [$top getLocation] 1]) / double($dbu)}] {*}$always_on_means {*}$core_means]
+foreach scene {slow fast} mean $always_on_means core $core_means {
+  if {abs($mean - $core) > $always_on_limit} {
+    puts "WARNING: always-on branch at $scene is [format %+.1f [expr {$mean - $core}]] ps from the core's mean"
+  }
+}
 
 # SCAN CHAINS BY LEAF
 # Stitched by location before the tree, 13,145 of 21,904 hops in run N joined flops on different

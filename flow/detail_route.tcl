@@ -65,11 +65,16 @@ foreach inst [$block getInsts] {
   lassign [$driver getLocation] x y
   set cell [[$driver getMaster] getName]
   if {![string match BUF* $cell]} { set cell $macro_clock_buffer }
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index]
-  puts "[$inst getName]: clock at [format %.1f $arrival] ps, buffered by [get_full_name $buffer]"
-  incr index
+  set copies [expr {min($macro_copy_limit, round(($earliest_register + $macro_copy_aim - $arrival) / $macro_copy_delay))}]
+  if {!$copies} continue
+  set buffers {}
+  for {set copy 0} {$copy < $copies} {incr copy} {
+    lappend buffers [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index]]
+    incr index
+  }
+  puts "[$inst getName]: clock at [format %.1f $arrival] ps, buffered by [join $buffers {, }]"
 }
 foreach net [macro_clock_nets] {
   assign_ndr -ndr $macro_clock_rule -net [$net getName]
@@ -81,6 +86,21 @@ keep_trunks_on_layers
 detailed_placement
 global_route -end_incremental
 route_and_extract
+
+# SETUP ECO
+# Repair after global routing can leave a few paths short once the wires are extracted; on the
+# 1.3 layouts these were input budgets into the always-on branch's clock gates, whose clock pins
+# sit high in that branch. One round of setup repair on the routed design takes them back.
+set setup_slack [sta::worst_slack_cmd max]
+puts "worst setup slack after routing: [format %.2f [expr {$setup_slack * 1e12}]] ps"
+if {$setup_slack * 1e12 < $eco_setup_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  detailed_placement
+  global_route -end_incremental
+  route_and_extract
+  puts "setup ECO: worst setup slack [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 
 # HOLD ECO
 # The late macro clocks at FF leave some write-data pins short of their 50 ps of hold once the
@@ -108,8 +128,13 @@ if {[llength $violators]} {
   global_route -start_incremental
   set index 0
   foreach pin $violators {
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+    set net [get_nets -of_objects [get_pins $pin]]
+    # The driver is mostly a hold cell, which stays as placed but may take a buffer behind it.
+    set driver [[[sta::sta_to_db_net $net] getFirstOutput] getInst]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    insert_buffer -buffer_cell $slew_buffer -net [get_full_name $net] -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+    $driver setDoNotTouch $held
     incr index
   }
   detailed_placement

@@ -170,13 +170,6 @@ proc spread {entries} {
 
 # CORE CLOCK
 set entries [dict get $times clk]
-if {[info exists ::env(CLOCK_SINKS)]} {
-  set sink_file [open $::env(CLOCK_SINKS) w]
-  foreach entry [lsort -real -decreasing -index 0 $entries] {
-    puts $sink_file [format "%.1f %s" {*}[lrange $entry 0 1]]
-  }
-  close $sink_file
-}
 report "clk sinks" [format "%d timed (%d registers, %d of %d macros), %d untimed%s, %d on both clocks%s; %d pclk sinks apart" \
   [llength $entries] [expr {[llength $entries] - $macros_timed}] $macros_timed [llength $macro_names] [llength $untimed] \
   [expr {[llength $untimed] ? " ([shown $untimed])" : ""}] [llength $both] [expr {[llength $both] ? " ([shown $both])" : ""}] \
@@ -205,6 +198,14 @@ set core_times {}
 set always_on_times {}
 foreach entry $entries {
   if {[dict exists $core_names [lindex $entry 1]]} { lappend core_times [lindex $entry 0] } else { lappend always_on_times [lindex $entry 0] }
+}
+if {[info exists ::env(CLOCK_SINKS)]} {
+  set sink_file [open $::env(CLOCK_SINKS) w]
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    lassign $entry time name
+    puts $sink_file [format "%.1f %s %s" $time [expr {[dict exists $core_names $name] ? "core" : "always-on"}] $name]
+  }
+  close $sink_file
 }
 if {![llength $core_times] || ![llength $always_on_times]} {
   report "always-on mean" "could not be measured: [llength $core_times] core and [llength $always_on_times] always-on sinks" 0

@@ -16,13 +16,23 @@ lappend fast_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fak
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Hold repair picks its cells from the buffers allowed, so the LVT ones are barred while it runs.
-# Afterwards the stage's own bars are set again: freed names the cells that it had freed.
+# Afterwards the stage's own bars are set again: freed names the cells that it had freed. The
+# later repairs sized 957 of the first layout's hold buffers to their LVT twins, so hold cells are
+# kept as placed; a slew that one of them misses gets a buffer behind it instead.
 proc repair_hold {margin freed} {
   set_dont_use {BUF*_ASAP7_75t_L HB*_ASAP7_75t_L}
   repair_timing -hold -hold_margin $margin
   unset_dont_use {BUF*_ASAP7_75t_L}
   set_dont_use $::barred_cells
   unset_dont_use $freed
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "hold cells kept as placed: $held more"
 }
 
 # TREE
@@ -32,11 +42,17 @@ set root_gate u_core_gate.u_icg
 set root_gate_cell ICGx5_ASAP7_75t_L
 
 # ALWAYS-ON BRANCH
-# A BUFx2 adds some 15 ps at SS; the chain stops within half of that of the core's mean.
 set always_on_root_buffer BUFx4_ASAP7_75t_L
 set always_on_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set always_on_top_buffer BUFx8_ASAP7_75t_L
+# The branch's latest sinks set the insertion delay at SS once its mean meets the core's, so its
+# own spread is held tighter than the core's.
+set always_on_max_skew 20
 set always_on_delay_cell BUFx2_ASAP7_75t_L
-set always_on_step 15
+set always_on_chain_limit 8
+# A step of the top buffer adds some 4 ps at SS and 3 ps at FF, a BUFx2 at the pin 17 and 10 ps.
+set always_on_top_step 2.5                ;# um
+set always_on_top_reach 80                ;# um
 
 # The clock gates may take larger sizes, so that each drives its branch without a buffer of
 # its own. No new gate is added: repair never inserts one.
@@ -58,10 +74,16 @@ set macro_clock_rule clock_macro
 set macro_clock_width {M5 *2 M6:M7 *4}
 
 # Each macro's clock pin has only its own gate and one buffer between it and the trunk, so after
-# routing the macros come out up to 15 ps ahead of the earliest register. A macro earlier than every
-# register gets a copy of the buffer that drives it, placed beside it, which adds some 12 ps at
-# SS. Where a gate drives the pin, the copy is of this buffer.
+# routing the macros come out ahead of the earliest register: up to 15 ps in release 1.2, and up to
+# 37 ps with the 1.3 tree built without timing. A macro earlier than every register gets copies of
+# the buffer that drives it, placed beside it, as many as bring it nearest to some 9 ps past that
+# register once routed, and none if it lies within half a copy of it. Routing adds about 3 ps to the estimate here, and each copy about 24 ps at SS (run
+# Y5 of release 1.3: four copies took a macro from 303.8 ps by the estimate to 400.9 ps routed).
+# Where a gate drives the pin, the copy is of this buffer.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_copy_delay 24.0
+set macro_copy_aim 6.0
+set macro_copy_limit 3
 
 # REPAIR
 set setup_margin 0

@@ -8,7 +8,10 @@ set signal_layers M2-M7
 set layer_adjustments {M2 0.45 M3 0.35 M4-M5 0.2 M6-M7 0.15}
 
 # REPAIR
-set route_setup_margin 0
+# Extraction after detailed routing read setup up to 14 ps below global route's estimate on the
+# long input paths into the always-on branch's clock gates (release 1.3, run Y7), so repair at
+# global route aims past zero.
+set route_setup_margin 10
 set route_hold_margin 4
 # On run N sign-off read hold at FF below the flow by 3.7 ps on average and up to 9.8 ps at
 # macro write-data pins, most of it on the long macro clock nets, and by 0.5 ps on average at
@@ -17,6 +20,7 @@ set route_hold_margin 4
 # the gap is. In shift the timer leaves the macro clocks behind the held clock gates untimed, and a
 # pin uncertainty there brought up a path that sign-off does not time, so shift is left alone.
 set eco_hold_margin 8
+set eco_setup_margin 4
 set macro_hold_uncertainty 12
 
 proc tighten_macro_hold {} {
