@@ -28,9 +28,9 @@ eco: $(ECO_REPORTS)/eco_summary.txt
 # BASE
 # The base is refused before anything is written when its GDS is not the expected one: the
 # checksum in the ECO's base.sha256, or ECO_BASE_SHA256 where the folder has none, or else that
-# of release 1.2's GDS, which sha256sum wrote from the release build (runs/, record Release 1.2, run X).
-# Release 1.1's checksum stays in eco/ for an ECO on that base, given as ECO_BASE_SHA256.
-ECO_RELEASE_BASE := eco/release_1.2.sha256
+# of release 1.3's GDS, which sha256sum wrote from the release build (runs/, record Release 1.3).
+# Release 1.1's and 1.2's checksums stay in eco/ for an ECO on those bases, given as ECO_BASE_SHA256.
+ECO_RELEASE_BASE := eco/release_1.3.sha256
 $(ECO_WORK)/base.sha256: FORCE
 	@test -n "$(ECO)" && test -d "$(ECO)" || { echo "eco: ECO=eco/NAME must name an ECO folder"; exit 1; }
 	@for file in rtl.patch edits.tcl README.rst; do \
@@ -44,7 +44,7 @@ $(ECO_WORK)/base.sha256: FORCE
 	    echo "eco: REFUSED, ECO_BASE_SHA256 differs from $(ECO)/base.sha256"; exit 1; fi; \
 	  expected=$$recorded; fi; \
 	if [ -z "$$expected" ] && [ -f $(ECO_RELEASE_BASE) ]; then \
-	  expected=$$(cut -c1-64 $(ECO_RELEASE_BASE)); echo "eco: the base must be release 1.2's ($(ECO_RELEASE_BASE))"; fi; \
+	  expected=$$(cut -c1-64 $(ECO_RELEASE_BASE)); echo "eco: the base must be release 1.3's ($(ECO_RELEASE_BASE))"; fi; \
 	if [ -z "$$expected" ]; then echo "eco: REFUSED, no expected checksum of the base GDS"; exit 1; fi; \
 	actual=$$(sha256sum $(ECO_BASE_GDS) | cut -c1-64); \
 	if [ "$$actual" != "$$expected" ]; then \
