@@ -209,6 +209,43 @@ foreach net $macro_nets {
 }
 puts "macro clock nets: [llength $macro_nets]"
 
+# SCAN ENABLE TO THE CLOCK GATES
+# The builder moves clock gates to its tree, up to 220 um from where placement put them, and the
+# held scan_en repeater that fed a gate's SE pin was sized for a short wire. Case analysis keeps
+# that net out of every repair, and on the first 1.3 release build it reached 0.5 ns of slew. Each
+# gate moved out of reach gets a buffer beside the repeater, held like the tree, to drive the wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set term [$inst findITerm SE]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  set source [[$term getNet] getFirstOutput]
+  if {$source eq "NULL" || ![[$source getInst] isDoNotTouch]} continue
+  if {[string match TIE* [[[$source getInst] getMaster] getName]]} continue
+  lassign [[$source getInst] getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $scan_gate_reach * $dbu} continue
+  set pin "[string map {\\ {}} [$inst getName]]/SE"
+  set buffer [insert_buffer -buffer_cell $scan_gate_buffer -load_pins [list $pin] \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] -buffer_name scan_gate_buffer -net_name scan_gate_net]
+  if {[catch {$buffer setDoNotTouch 1}]} { [sta::sta_to_db_inst $buffer] setDoNotTouch 1 }
+  incr scan_buffers
+}
+puts "scan_en buffers for clock gates moved out of reach: $scan_buffers"
+detailed_placement
+
+# The repairs see no slew on the trees of the case-analysis ports, which their constant leaves
+# out, and on the 1.3 layout the scan_en tree left SE pins at up to 405 ps by the placement
+# estimate, against the 320 ps limit that sign-off reads with both modes' values. Repair runs
+# once with them free.
+unset_case_analysis [get_ports $case_ports]
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
+detailed_placement
+
 # PORT BUDGETS
 # With the tree built the budgets count from the mean arrival at the registers.
 read_modes

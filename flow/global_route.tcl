@@ -64,6 +64,12 @@ report_port_hold "before the hold repair" $route_hold_margin
 repair_hold $route_hold_margin [concat $hold_cells $gate_sizes]
 report_port_hold "after the hold repair" $route_hold_margin
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
+# The trees of the case-analysis ports once more with their constant lifted, on the global
+# route's wires (see the tree step): on the 1.3 layout three of their nets still left 440 ps.
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
 check_placement

@@ -85,6 +85,12 @@ set macro_copy_delay 24.0
 set macro_copy_aim 6.0
 set macro_copy_limit 3
 
+# Clock gates that the builder moves farther than this from the scan_en repeater feeding them
+# get a buffer beside it.
+set scan_gate_reach 30
+set scan_gate_buffer BUFx4_ASAP7_75t_L
+set case_ports {scan_en scan_mode}
+
 # REPAIR
 set setup_margin 0
 set hold_margin 6
