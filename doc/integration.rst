@@ -108,52 +108,53 @@ runs on ``clk`` (the reset synchronizers, the ``clk`` side of the register hands
 gate's controller). The core wakes within two cycles of any work, such as the first beat of a feature frame, a
 load, a register write or a reset, and stops 8 cycles after the last, so the top sees no change at any port, and
 ``feat_tready`` and ``wload_tready`` stay high in idle as before. ``make power`` gives, at TT on the layout of
-release 1.2 (run X):
+release 1.3 (run Z):
 
-.. csv-table:: Power at TT, release 1.2 (release 1.1 in brackets)
+.. csv-table:: Power at TT, release 1.3 (release 1.2 in brackets)
    :header: Figure, Value
 
-   frames back to back, 37.2 mW (35.9)
-   idle between frames, 2.50 mW (3.52)
-   energy of one frame (1,727 cycles), 61.2 nJ (59.1)
-   average over a 4 ms hop, 2.51 mW (3.53)
+   frames back to back, 35.9 mW (37.2)
+   idle between frames, 2.40 mW (2.50)
+   energy of one frame (1,727 cycles), 59.0 nJ (61.2)
+   average over a 4 ms hop, 2.41 mW (2.51)
 
-Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate, and 0.18 mW the cells'
-leakage. The rest, 0.26 mW, is the always-on clock tree (0.17 mW), the clock pins of its 52 registers (0.07 mW)
-and the ``pclk`` domain with APB idle (0.01 mW), within the release's targets of 2.65 mW and 0.35 mW. The idle
-figure holds with ENABLE cleared while a frame is partly or wholly received, and with a load armed but unused
-(2.52 mW). Register traffic during idle is not in these figures. The sign-off's power
-figure (121.0 mW in run X) adds the IR-analysis power of every macro, 84 mW for the 16, to the 37.0 mW of its
-workload's activity, so it bounds the IR analysis and is not the block's draw.
+Of the idle power, 2.06 mW is the macros' leakage in their Liberty view, an estimate, and 0.089 mW the standard
+cells' leakage, 0.079 mW of it in the LVT cells and 0.011 mW in the RVT cells. The rest, 0.25 mW, is the
+always-on clock tree (0.17 mW), the clock pins of its 52 registers (0.07 mW) and the ``pclk`` domain with APB idle
+(0.01 mW), within the release's targets of 2.43 mW and 0.27 mW. The idle figure holds with ENABLE cleared while a
+frame is partly or wholly received, and with a load armed but unused (2.42 mW). Register traffic during idle is
+not in these figures. The sign-off's power figure (119.8 mW in run Z) adds the IR-analysis power of every macro,
+84 mW for the 16, to the 35.8 mW of its workload's activity, so it bounds the IR analysis and is not the block's
+draw.
 
 Clocks
 ======
 
-``clk`` enters on the north edge at the head of the corridor. In release 1.2 the pin drives two cells in the top row
-below it: the root gate ``u_core_gate``, whose output clocks every core register and the 16 macros, and the first
-cell of the always-on branch, which clocks the register side in the north corridor and the stream inputs at the
-west end. That branch is a delay cell and 25 small buffers, so that it draws little in idle. The core's trunk runs on M7 down the corridor and on M6 along the band. The root gate closes between
+``clk`` enters on the north edge at the head of the corridor. Since release 1.2 the pin drives two cells in the
+top row below it: the root gate ``u_core_gate``, whose output clocks every core register and the 16 macros, and
+the first cell of the always-on branch, which clocks the register side in the north corridor and the stream inputs
+at the west end. In release 1.3 that branch has 23 repeaters ahead of its gates: a delay cell and a BUFx4 at the
+pin, and below them a BUFx8 that stands 32.7 um down the corridor, so that trunk wire carries part of the delay and
+the branch tracks the core at SS and FF. The core's trunk runs on M7 down the corridor and on M6 along the band. The root gate closes between
 frames (section Power), so the top sees the same pin load in every cycle, whether the core runs or not, and no
 port shows the difference. ``pclk`` enters beside ``clk`` and reaches the 84 registers of the APB side.
 
 The targets for ``clk`` are at most 380 ps of insertion delay and at most 60 ps of skew over every register and
 macro clock pin, the always-on ones and those behind the root gate alike, at every corner, with the root gate's own
-delay counted. ``pclk`` has no target. Each pin counts midway between its early and late arrival, derates included.
+delay counted; release 1.3 holds skew to 45 ps. ``pclk`` has no target. Each pin counts midway between its early
+and late arrival, derates included.
 
-.. csv-table:: Clock tree in ps, clock report of run X (release 1.2)
-   :header: Corner, clk insertion, clk mean, clk skew, pclk insertion, pclk mean, pclk skew
+.. csv-table:: Clock tree in ps, clock report of run Z (release 1.3)
+   :header: Corner, clk insertion, clk mean, clk skew, always-on mean against the core's, pclk insertion, pclk mean, pclk skew
 
-   SS, 338.7 to 371.9, 357.2, 33.2, 126.7 to 144.7, 138.8, 18.0
-   TT, 245.2 to 286.4, 266.6, 41.2, 90.8 to 104.2, 100.0, 13.5
-   FF, 187.8 to 240.2, 215.8, 52.4, 70.3 to 81.2, 77.9, 10.9
+   SS, 332.5 to 375.8, 351.8, 43.3, +2.4, 127.6 to 153.2, 144.8, 25.7
+   TT, 245.2 to 274.8, 262.7, 29.6, -4.5, 92.7 to 111.3, 105.1, 18.6
+   FF, 191.2 to 226.6, 213.1, 35.4, -8.6, 72.8 to 87.5, 82.6, 14.8
 
-Every corner meets both targets. At FF the always-on sinks come about 19 ps ahead of the core, since their small
-buffers speed up more from SS to FF, which is why the skew is largest there (record Always-on branch of the clock
-tree). The latest late arrival at SS, with the 5% derate, is 398.7 ps. The ``clk`` pin loads the top with 3.49,
-3.66 and 3.93 fF at SS, TT and FF, as the timing views of run X give them (2.95 to 3.41 fF in release 1.0),
-because the pin drives the root gate and the always-on branch's delay cell directly. To
-balance a neighbour's tree against this block, the top treats each clock pin as a sink whose registers lie one mean
-insertion delay behind it.
+Every corner meets the targets (record Clock tree of release 1.3). The ``clk`` pin still drives the root gate and
+the branch's delay cell directly; release 1.2's timing views gave its load as 3.49, 3.66 and 3.93 fF at SS, TT and
+FF, and the hand-off views of 1.3 have not been written yet. To balance a neighbour's tree against this block, the
+top treats each clock pin as a sink whose registers lie one mean insertion delay behind it.
 
 Port budgets
 ============

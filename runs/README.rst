@@ -211,6 +211,24 @@ includes the 16 macros.
      - 0
      - 85,580 synthesized, 6,438 hold cells
      - 67%
+   * - Y1 to Y15 (working build, commits c072405 to 8e938b9; release 1.3 flow under development)
+     - detailed route, GDS, clock report
+     - Y15: flow +11.3 after routing
+     - 0
+     - Y15: flow +10.7
+     - none on real tracks
+     - not run
+     - 85,580 synthesized, about 4,200 hold cells
+     - 66%
+   * - Z (commit 8e938b9, ``make signoff`` from a clean checkout; release 1.3)
+     - detailed route, GDS, whole sign-off (PASS), own scripts and ECO trial (PASS)
+     - +11.3 (sign-off +19.9)
+     - 0
+     - +10.7 (sign-off +10.6)
+     - none on real tracks
+     - 0
+     - 85,424 synthesized, 4,239 hold cells
+     - 66%
 
 Records of the runs that decided something:
 
@@ -232,3 +250,6 @@ Records of the runs that decided something:
 * `Release 1.2, run W: root clock gate, make signoff, power and the release run <release_1_2.rst>`_
 * `Always-on branch of the clock tree <always_on_branch.rst>`_
 * `Release 1.2, run X: make signoff, power, hand-off and the release run <release_1_2_run_x.rst>`_
+* `Threshold-voltage swap at the first placement <vt_swap_first_placement.rst>`_
+* `Clock tree of release 1.3 <clock_tree_1_3.rst>`_
+* `Release 1.3: make signoff, power, the release run and the placement draws <release_1_3.rst>`_

@@ -231,3 +231,30 @@ passed every step:
 
 The clock report and the power self-test, which failed on run W's misses, pass, and the power self-test still
 catches both of its bad inputs.
+
+Release 1.3
+===========
+
+A clean clone of commit 8e938b9, run with ``.ci/run`` and an empty HOME, passed every step in 33 min 41 s. It ran
+beside the release's ``make signoff`` on another clone (its layout and own-script lanes, then the first half of
+its sign-off run), so the two shared the 15 cores for most of the time and the 30-minute aim was not shown on an
+idle machine:
+
+.. code-block:: text
+
+   place                        PASS   217 s
+   gds                          PASS   451 s
+   views                        PASS    81 s
+   8 passed, 0 failed, 1234 s
+   check-routed                 PASS   260 s
+   equiv-selftest               PASS   324 s
+   check-clock                  PASS   246 s
+   eco-trial                    PASS   414 s
+   eco-selftest                 PASS   473 s
+   power-selftest               PASS   374 s
+   function                     PASS   393 s
+   function lane exit 0, build exit 0, checks exit 0
+
+The layout CI built gave the release's GDS checksum, 311e4638...c138. The power self-test's design leg meets the
+1.3 idle budgets there, and both of its bad inputs fail.
+

@@ -1,0 +1,198 @@
+===========
+Release 1.3
+===========
+
+Release 1.3 is the layout of commit 8e938b9 (run Z). It keeps release 1.2's RTL, constraints, floorplan and
+frozen testbench, apart from REVISION 0x31, and adds the threshold-voltage swap after placement (record
+Threshold-voltage swap at the first placement), RVT hold cells and the always-on branch that tracks the core over
+the corners (record Clock tree of release 1.3). We cloned the commit into an empty folder with an empty build
+folder and ran ``make signoff`` there, then ``make power`` and the sign-off command with ``--release`` on the same
+build. Nothing in the clone was edited between them, except that ``make signoff`` renewed runs/signoff.csv with
+``--record``.
+
+Base GDS
+========
+
+The ECO stage takes this layout as its base and refuses any other by default:
+
+.. code-block:: text
+
+   311e46383d19a2e572fee61d61b52d5b2ec2f34bbdd1e2af3d7d852c12e1c138  build/penticton/final/penticton.gds
+
+The same sum stands in eco/release_1.3.sha256. The working build of the same commit, run beside it at the same
+thread count, gave the same bytes.
+
+make signoff
+============
+
+The target rebuilt the level from synthesis to GDS and timing views (10 min 36 s at 8 threads, and 1 min 18 s of
+views), ran the own scripts and the ECO trial four at a time (6 min 37 s), then the whole sign-off run at 10 cores
+with ``--record``. It took 57 min 33 s, with a CI run on another clone and the two draws' slack checks beside it,
+and exited 0.
+
+.. code-block:: text
+
+   gds                          PASS   636 s
+   views                        PASS    78 s
+   check-floorplan              PASS    27 s
+   check-clock                  PASS   193 s
+   check-routed                 PASS   196 s
+   eco-trial                    PASS   359 s
+   10 passed, 0 failed, 397 s
+   PASS  electrical   13 of 13 items passed, 1029 s
+   PASS  slack        36 of 36 items passed, 1033 s
+   PASS  drc          3 of 3 items passed, 1685 s
+   SIGNOFF PASS penticton: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Figures of run Z
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - setup at SS, func and shift
+     - +19.9 ps, +3.46 ns
+     - sign-off
+   * - hold at SS, TT, FF (shift the same)
+     - +30.8, +18.3, +10.6 ps
+     - sign-off
+   * - insertion at SS, TT, FF
+     - 332.5 to 375.8, 245.2 to 274.8, 191.2 to 226.6 ps
+     - clock report
+   * - skew at SS, TT, FF
+     - 43.3, 29.6, 35.4 ps
+     - clock report
+   * - always-on mean against the core's at SS, TT, FF
+     - +2.4, -4.5, -8.6 ps
+     - clock report
+   * - port skew, clock slew
+     - 25.7 ps, 48.2 ps
+     - sign-off
+   * - cells
+     - 85,424 synthesized, 106,710 placed, 4,239 hold cells (all RVT)
+     - sign-off, hold split
+   * - flavours
+     - RVT 69,641 of 98,554 after the swap (70.7%); 60,661 of 106,710 routed standard cells (56.8%), fill and taps aside; SLVT 0
+     - floorplan check, final DEF
+   * - utilization
+     - 66.0% placed, 67.1% routed
+     - floorplan check, sign-off
+   * - IR drop, DRC
+     - 0.72%; 0 violations (87,378 stock markers)
+     - sign-off
+   * - rule report, spares' reach, revision
+     - zero, 19.1 um, 0x31
+     - own scripts
+
+The frame window of ``make power`` below (35.89 mW) lies 0.2% from the sign-off's workload figure (119.81 mW
+less the 84 mW of IR-analysis power of the 16 macros), a comparison made by hand from the sign-off report.
+
+Release run
+===========
+
+``signoff run signoff/penticton.toml --release -j 10 --out`` (a folder of its own) started on the same build once
+``make signoff`` had ended. Its verdict had not been written when this record was committed.
+
+Placement draws
+===============
+
+Two more draws of the timing-driven placement (``PLACE_SEED`` 2 and 3), built to GDS from the same scripts at 3
+threads each and timed by the sign-off's slack check alone (``signoff run --only slack`` with its own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Scripts
+     - Sign-off setup at SS
+     - Sign-off hold at SS, TT, FF
+   * - committed (run Z)
+     - 8e938b9
+     - +19.9 ps
+     - +30.8, +18.3, +10.6 ps
+   * - seed 2
+     - 0c6bbcd
+     - +20.4 ps
+     - +27.1, +18.7, +10.6 ps
+   * - seed 3
+     - 11f941a, with the swap stage's tolerance
+     - +26.2 ps
+     - +28.0, +18.1, +10.2 ps
+
+Shift mode on both draws: setup above +3.3 ns and hold equal to func's. Both draws were built before the
+``scan_en`` repair of commit 8e938b9 (which acts on the SE nets alone, after the tree) and were not built again
+with it, so their electrical check was not run and their slack is that of the earlier scripts. Setup at SS over
+the three draws lies within 6.3 ps (+19.9 to +26.2), and hold at FF within 0.5 ps.
+
+Power
+=====
+
+``make power`` ran on the working build of commit 8e938b9, whose GDS is run Z's byte for byte (the clean build's
+report folder was still being written). Every window took all 436,075 pins' activity from the simulation, and
+the instance sums equal the reports' totals.
+
+.. code-block:: text
+
+   power at TT (mW)                           frame          idle  idle_partial  idle_waiting    idle_armed
+   always-on clock tree                      0.1691        0.1691        0.1691        0.1691        0.1705
+   leakage, macros                           2.0624        2.0624        2.0624        2.0624        2.0624
+   leakage, cells                            0.0625        0.0893        0.0893        0.0893        0.0893
+     of it, LVT cells                        0.0534        0.0786        0.0786        0.0786        0.0786
+     of it, RVT cells                        0.0091        0.0108        0.0108        0.0108        0.0108
+   total                                    35.8907        2.4009        2.4009        2.4009        2.4206
+   other than leakage                       33.7669        0.2493        0.2493        0.2493        0.2690
+   toggling clk registers                         -            52            52            52            63
+   frame time 1644.1 ns, frame energy 59.01 nJ
+   idle           idle power 2.4009 mW, average over a 4 ms hop 2.4147 mW
+   idle_armed     idle power 2.4206 mW, average over a 4 ms hop 2.4344 mW
+
+Every idle window finds the root gate closed and meets the 1.3 budgets (2.43 mW in all, 0.27 mW other than
+leakage, 0.19 mW for the always-on tree, 0.10 mW of cell leakage); 49 lines passed. The last line, the frame
+window against the sign-off's power figure, failed because the sign-off report did not exist yet, and was not
+run again. The armed window's 0.2690 mW other than leakage lies 1 uW under its budget.
+
+.. list-table:: Before and after, at TT
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, run X
+     - 1.3, run Z
+   * - idle
+     - 2.498 mW
+     - 2.401 mW
+   * - standard cells' leakage, idle
+     - 0.178 mW, all LVT
+     - 0.089 mW (LVT 0.079, RVT 0.011)
+   * - always-on clock tree
+     - 0.174 mW
+     - 0.169 mW
+   * - other than leakage, idle
+     - 0.257 mW
+     - 0.249 mW
+   * - frames back to back
+     - 37.2 mW
+     - 35.9 mW
+   * - frame energy
+     - 61.2 nJ
+     - 59.0 nJ
+   * - average over a 4 ms hop
+     - 2.51 mW
+     - 2.41 mW
+
+Failures on the way
+===================
+
+The first clean build of the release (commit 0c6bbcd, and 11f941a after it) failed the sign-off's electrical check
+on the ``scan_en`` tree, which the flow's own repairs never saw because case analysis holds the port constant:
+
+.. code-block:: text
+
+   u_datapath.u_sequencer.u_count_gate.u_icg/SE    0.320000    0.518054   -0.198054 (VIOLATED)
+   u_datapath.u_activation_store.g_replica[3].replica[5]$_DFF_P_/SE    0.320000    0.367104   -0.047104 (VIOLATED)
+
+Two causes. The tree builder moved clock gates up to 220 um from the held repeater that fed their SE pins (the
+count gate's net grew from 2.6 to 44.5 fF of wire), and on the 1.3 placement the repeater tree itself left SE
+pins at up to 405 ps by the placement estimate. The tree step now buffers the SE net of each gate moved more than
+30 um, beside its repeater (55 gates), and placement repairs the trees once more with the case analysis lifted.
+Placement draw 3 first stopped in the swap stage, where the slew repair's LVT buffers took one endpoint from +0.6
+to -0.4 ps with no swapped cell near it; the stage now accepts such a path within its 1 ps tolerance.
