@@ -90,8 +90,15 @@ less the 84 mW of IR-analysis power of the 16 macros), a comparison made by hand
 Release run
 ===========
 
-``signoff run signoff/penticton.toml --release -j 10 --out`` (a folder of its own) started on the same build once
-``make signoff`` had ended. Its verdict had not been written when this record was committed.
+``signoff run signoff/penticton.toml --release -j 10`` with a folder of its own for ``--out``, on the same build
+once ``make signoff`` had ended, in 39 min 43 s and alone on the machine:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1786 s
+   SIGNOFF PASS penticton: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with runs/signoff.csv as ``make signoff`` had written it.
 
 Placement draws
 ===============
