@@ -132,6 +132,17 @@ check-scan: $(FINAL_DEF)
 check-reset:
 	python3 scripts/reset_xcheck.py --work $(CHECKS)/reset
 
+# The same check on a copy of the RTL whose root gate enable has no reset (tests/cases/reset_root_gate),
+# which must fail on the root gate's output.
+.PHONY: check-reset-selftest
+check-reset-selftest:
+	rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad && cp -R rtl $(CHECKS)/reset_bad/rtl
+	patch --batch --fuzz=0 -p1 -d $(CHECKS)/reset_bad < tests/cases/reset_root_gate/no_reset.patch
+	python3 scripts/reset_xcheck.py --rtl $(CHECKS)/reset_bad/rtl --work $(CHECKS)/reset_bad/work \
+	  > $(CHECKS)/reset_bad/check.log 2>&1; status=$$?; cat $(CHECKS)/reset_bad/check.log; \
+	  test $$status -ne 0 && grep -q '^unknown .*core_clk x' $(CHECKS)/reset_bad/check.log \
+	  && grep -q '^control outputs: [0-9]* samples .*, [1-9][0-9]* unknown FAIL$$' $(CHECKS)/reset_bad/check.log
+
 # Read wires routed across each vertical cut of a half band, against the tracks that it offers.
 check-read-wires: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
@@ -259,30 +270,41 @@ early: $(BUILD)/placed.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
 
 # CI
-# Two lanes run side by side: the function checks on 4 cores and the layout on the rest. The
-# layout lane builds the design to GDS and views, then runs the checks of the finished layout
-# four at a time, with every built file held as it is so that no two steps rebuild it. Each step
-# runs whatever the others do, prints its time, and any failure fails the whole.
-CI_FUNCTION := test-model function check-reset formal-survivors formal-clock-control
-CI_BUILD := place picture early check-floorplan check-selftest gds views equiv-inputs
-CI_CHECKS := check-routed equiv equiv-selftest check-clock check-scan check-scan-reset check-scan-reset-selftest \
-  check-clock-selftest check-rules check-rules-selftest eco-trial eco-selftest power-selftest
-CI_BUILT := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(SWAPPED) $(BUILD)/placed.def \
-  $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(EQUIV_INPUTS)
+# The function checks run on 4 cores beside the layout. The layout lane places the design on 8
+# threads, then builds it to GDS and views while a second lane runs the checks of the placed
+# design two at a time on 2 threads each. The checks of the finished layout then run six at a
+# time on 2 threads each, the longest first. Each lane holds the files that another builds as
+# they are (make -o), so that no two steps rebuild or restamp one. Each step runs whatever the
+# others do, prints its time, and any failure fails the whole.
+CI_FUNCTION := test-model function check-reset check-reset-selftest formal-survivors formal-clock-control
+CI_PLACE := place
+CI_PLACED_CHECKS := picture early check-floorplan check-selftest
+CI_BUILD := gds views equiv-inputs
+CI_CHECKS := eco-selftest eco-trial power-selftest equiv-selftest check-routed check-clock check-clock-selftest \
+  check-rules-selftest equiv check-rules check-scan check-scan-reset-selftest check-scan-reset
+CI_PLACED := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(SWAPPED) $(BUILD)/placed.def
+CI_BUILT := $(CI_PLACED) $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(EQUIV_INPUTS)
 CI_LOGS := $(BUILD)/ci
+CI_HOLD_PLACED := $(foreach file,$(CI_PLACED),-o $(file))
 
 .PHONY: ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@MAKE_FLAGS="BUILD=$(BUILD) THREADS=4" bash scripts/ci_lane.sh 1 $(CI_LOGS)/function $(CI_FUNCTION) \
 	  > $(CI_LOGS)/function.txt 2>&1 & function_lane=$$!; \
-	MAKE_FLAGS="BUILD=$(BUILD) THREADS=8" bash scripts/ci_lane.sh 1 $(CI_LOGS)/build $(CI_BUILD); build=$$?; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=8" bash scripts/ci_lane.sh 1 $(CI_LOGS)/place $(CI_PLACE); place=$$?; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=2 $(CI_HOLD_PLACED)" bash scripts/ci_lane.sh 2 $(CI_LOGS)/placed \
+	  $(CI_PLACED_CHECKS) > $(CI_LOGS)/placed.txt 2>&1 & placed_lane=$$!; \
+	MAKE_FLAGS="BUILD=$(BUILD) THREADS=8 $(CI_HOLD_PLACED)" bash scripts/ci_lane.sh 1 $(CI_LOGS)/build $(CI_BUILD); \
+	build=$$?; \
 	MAKE_FLAGS="BUILD=$(BUILD) THREADS=2 SIM_THREADS=2 $(foreach file,$(CI_BUILT),-o $(file))" \
-	  bash scripts/ci_lane.sh 4 $(CI_LOGS)/checks $(CI_CHECKS); checks=$$?; \
+	  bash scripts/ci_lane.sh 6 $(CI_LOGS)/checks $(CI_CHECKS); checks=$$?; \
+	wait $$placed_lane; placed=$$?; \
+	echo "== placed lane"; cat $(CI_LOGS)/placed.txt; \
 	wait $$function_lane; function=$$?; \
 	echo "== function lane"; cat $(CI_LOGS)/function.txt; \
-	echo "function lane exit $$function, build exit $$build, checks exit $$checks"; \
-	test $$function -eq 0 -a $$build -eq 0 -a $$checks -eq 0
+	echo "function lane exit $$function, place exit $$place, placed lane exit $$placed, build exit $$build, checks exit $$checks"; \
+	test $$function -eq 0 -a $$place -eq 0 -a $$placed -eq 0 -a $$build -eq 0 -a $$checks -eq 0
 
 # SIGN-OFF
 # From a clean checkout: the level from synthesis to GDS and views, the own scripts on that layout,

@@ -25,7 +25,8 @@ expect() {
         passed=$((passed + 1))
         return 0
     fi
-    echo "$name: NOT caught (exit $status), see $log"
+    echo "$name: NOT caught (exit $status), see $log; its last lines:"
+    tail -15 "$log" | cut -c1-300 | sed 's/^/  /'
     failed=$((failed + 1))
     return 1
 }
