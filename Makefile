@@ -271,19 +271,19 @@ early: $(BUILD)/placed.def
 
 # CI
 # The function checks run on 4 cores beside the layout. The layout lane places the design on 8
-# threads, then builds it to GDS and views while a second lane runs the checks of the placed
-# design two at a time on 2 threads each. The checks of the finished layout then run six at a
-# time on 2 threads each, the longest first. Each lane holds the files that another builds as
+# threads, then builds it to GDS while a second lane runs the checks of the placed design two at
+# a time on 2 threads each. The timing views and the checks of the finished layout then run six
+# at a time on 2 threads each, the longest first; none of the checks reads the views. Each lane holds the files that another builds as
 # they are (make -o), so that no two steps rebuild or restamp one. Each step runs whatever the
 # others do, prints its time, and any failure fails the whole.
 CI_FUNCTION := test-model function check-reset check-reset-selftest formal-survivors formal-clock-control
 CI_PLACE := place
 CI_PLACED_CHECKS := picture early check-floorplan check-selftest
-CI_BUILD := gds views equiv-inputs
+CI_BUILD := gds equiv-inputs
 CI_CHECKS := eco-selftest eco-trial power-selftest equiv-selftest check-routed check-clock check-clock-selftest \
-  check-rules-selftest equiv check-rules check-scan check-scan-reset-selftest check-scan-reset
+  check-rules-selftest views equiv check-rules check-scan check-scan-reset-selftest check-scan-reset
 CI_PLACED := $(NETLIST) $(FLOORPLAN) $(GRID) $(SCAN) $(GLOBAL) $(STITCH) $(PLACED) $(SWAPPED) $(BUILD)/placed.def
-CI_BUILT := $(CI_PLACED) $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(VIEWS) $(EQUIV_INPUTS)
+CI_BUILT := $(CI_PLACED) $(CLOCKED) $(GROUTED) $(ROUTED) $(FINISHED) $(FINAL_DEF) $(FINAL_GDS) $(EQUIV_INPUTS)
 CI_LOGS := $(BUILD)/ci
 CI_HOLD_PLACED := $(foreach file,$(CI_PLACED),-o $(file))
 

@@ -126,7 +126,8 @@ $(ECO_REPORTS)/eco_summary.txt: $(ECO_WORK)/equiv/passed $(ECO_VIEWS)
 	    echo "written: $$file $$(sha256sum $$file | cut -c1-16)"; done; } > $@
 
 # TRIAL
-# CI tries the stage on its own layout. The checksum that the GDS step records beside the GDS
+# Two jobs at a time: the hints' synthesis beside the edits and routing, and the proof beside the
+# corners' timing. CI tries the stage on its own layout. The checksum that the GDS step records beside the GDS
 # stands in for the release's, so the trial still finds a GDS changed after it was built.
 $(FINAL_GDS).sha256: $(FINAL_GDS)
 	sha256sum $< > $@
@@ -137,7 +138,8 @@ ECO_RECORDED = test -s $(FINAL_GDS).sha256 || { echo "eco: no $(FINAL_GDS).sha25
 
 eco-trial:
 	@$(ECO_RECORDED)
-	$(MAKE) --no-print-directory eco ECO=$(ECO_TRIAL) BASE=$(BUILD) ECO_BASE_SHA256=$$(cut -c1-64 $(FINAL_GDS).sha256)
+	$(MAKE) --no-print-directory -j2 --output-sync=target eco ECO=$(ECO_TRIAL) BASE=$(BUILD) \
+	  ECO_BASE_SHA256=$$(cut -c1-64 $(FINAL_GDS).sha256)
 
 # Bad inputs, each of which the stage must refuse or fail at its own line.
 eco-selftest:

@@ -103,33 +103,49 @@ The record check compared the figures with runs/signoff.csv as ``make signoff`` 
 Placement draws
 ===============
 
-Two more draws of the timing-driven placement (``PLACE_SEED`` 2 and 3), built to GDS from the same scripts at 3
-threads each and timed by the sign-off's slack check alone (``signoff run --only slack`` with its own ``--out``):
+Two more draws of the timing-driven placement (``PLACE_SEED`` 2 and 3), each built to GDS by ``make gds`` on a
+clone of commit 92d012b, whose flow scripts are those of 8e938b9, at 4 threads (the committed draw at 8), side by
+side in 14 min 48 s and 15 min 5 s with up to 5.8 GB each. Each was timed by the sign-off's slack and electrical
+checks alone (``signoff run --only slack,electrical -j 3`` with its own ``--out``, 9 min 31 s each, side by side):
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Scripts
+     - Flow's setup and hold after routing
      - Sign-off setup at SS
      - Sign-off hold at SS, TT, FF
+     - Hold cells (all RVT)
+     - Electrical
    * - committed (run Z)
-     - 8e938b9
+     - +11.3, +10.7 ps
      - +19.9 ps
      - +30.8, +18.3, +10.6 ps
+     - 4,239
+     - 13 of 13; worst slew 0.285 ns
    * - seed 2
-     - 0c6bbcd
-     - +20.4 ps
-     - +27.1, +18.7, +10.6 ps
+     - +4.6, +8.8 ps
+     - +10.0 ps
+     - +17.3, +17.4, +7.4 ps
+     - 5,102
+     - 13 of 13; worst slew 0.286 ns
    * - seed 3
-     - 11f941a, with the swap stage's tolerance
-     - +26.2 ps
-     - +28.0, +18.1, +10.2 ps
+     - +11.0, +9.0 ps
+     - +18.5 ps
+     - +29.0, +17.4, +8.3 ps
+     - 3,682
+     - 13 of 13; worst slew 0.287 ns
 
-Shift mode on both draws: setup above +3.3 ns and hold equal to func's. Both draws were built before the
-``scan_en`` repair of commit 8e938b9 (which acts on the SE nets alone, after the tree) and were not built again
-with it, so their electrical check was not run and their slack is that of the earlier scripts. Setup at SS over
-the three draws lies within 6.3 ps (+19.9 to +26.2), and hold at FF within 0.5 ps.
+Every draw meets setup and hold at every corner in both modes; shift setup is above +3.3 ns on all three. Setup
+at SS spreads over 9.9 ps (+10.0 to +19.9) and hold at FF over 3.2 ps (+7.4 to +10.6). The worst setup path of
+seed 2 runs from the input ``wload_tdata[72]`` into a weight-load bank register, and its worst hold at FF from a
+weight-load bank register into the write data of ``g_pair[1]``, the class that missed on release 1.2's seed 2;
+seed 3's worst hold at FF is the same class on ``g_pair[0]``. Seed 2 ends with 5,102 hold cells, above the
+release's bar of 4,700, which applies to the committed draw; the count varies by 1,420 over the three draws.
+
+The draws built earlier with the scripts of commits 0c6bbcd (seed 2) and 11f941a (seed 3), before the ``scan_en``
+repair, gave +20.4 and +26.2 ps of setup at SS and +10.6 and +10.2 ps of hold at FF; their electrical check was
+not run.
 
 Power
 =====
