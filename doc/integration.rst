@@ -152,8 +152,8 @@ and late arrival, derates included.
    FF, 191.2 to 226.6, 213.1, 35.4, -8.6, 72.8 to 87.5, 82.6, 14.8
 
 Every corner meets the targets (record Clock tree of release 1.3). The ``clk`` pin still drives the root gate and
-the branch's delay cell directly; release 1.2's timing views gave its load as 3.49, 3.66 and 3.93 fF at SS, TT and
-FF, and the hand-off views of 1.3 have not been written yet. To balance a neighbour's tree against this block, the
+the branch's delay cell directly; the hand-off views of 1.3 (``make handoff`` on the clean build of run Z) give
+its load as 3.54, 3.70 and 3.97 fF at SS, TT and FF, against 3.49, 3.66 and 3.93 fF in release 1.2's. To balance a neighbour's tree against this block, the
 top treats each clock pin as a sink whose registers lie one mean insertion delay behind it.
 
 Port budgets

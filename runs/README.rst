@@ -252,4 +252,4 @@ Records of the runs that decided something:
 * `Release 1.2, run X: make signoff, power, hand-off and the release run <release_1_2_run_x.rst>`_
 * `Threshold-voltage swap at the first placement <vt_swap_first_placement.rst>`_
 * `Clock tree of release 1.3 <clock_tree_1_3.rst>`_
-* `Release 1.3: make signoff, power, the release run and the placement draws <release_1_3.rst>`_
+* `Release 1.3: make signoff, power, the release run, placement and DRC draws, hand-off <release_1_3.rst>`_

@@ -258,3 +258,59 @@ idle machine:
 The layout CI built gave the release's GDS checksum, 311e4638...c138. The power self-test's design leg meets the
 1.3 idle budgets there, and both of its bad inputs fail.
 
+
+The project's CI on commit 92d012b failed after 38 min 51 s on one step. The ECO self-test's last case,
+``slow_path``, ended with make's exit 2 some 3 s after it started, before its edit session could have loaded the
+base, so its log was not printed and the cause is not known. The three cases before it and every other step
+passed:
+
+.. code-block:: text
+
+   eco-trial                    PASS   325 s
+   eco-selftest                 FAIL   173 s (exit 2)
+   slow_path: NOT caught (exit 2), see build/penticton/eco/selftest/slow_path.log
+   12 passed, 1 failed, 671 s
+   function                     PASS   674 s
+   function lane exit 0, build exit 0, checks exit 1
+
+The same case passed in the clean clone of 8e938b9 above and twice more on this machine's builds of the same GDS.
+A case that is not caught now prints the last lines of its log, so that CI shows the cause. The 38 min 51 s
+were also over the 30-minute aim: the layout lane ran its placed-design checks (``early``, the floorplan check
+and the self-tests of the placed checks, 478 s in the run above) between placement and the tree, and the checks
+of the finished layout ran four at a time in the order of the list.
+
+CI since commit 3581bc6 places the design, then runs those checks in a lane of their own, two at a time on
+2 threads each, beside the build to GDS; the timing views, which no check reads, join the checks of the finished
+layout, which run six at a time, longest first. The ECO trial's run of the stage takes two jobs at a time (the
+hints' synthesis beside the edits and routing, the proof beside the corners' timing), and the ECO self-test runs
+its four cases side by side. The reset check's bad input for the root gate (``make check-reset-selftest``) joins
+the function lane. A clean clone of commit 3581bc6 with an empty HOME, alone on the 15-core machine, passed every
+step in 14 min 35 s, with the release's GDS checksum:
+
+.. code-block:: text
+
+   place                        PASS   193 s
+   gds                          PASS   350 s
+   equiv-inputs                 PASS     2 s
+   eco-selftest                 PASS   235 s
+   eco-trial                    PASS   275 s
+   power-selftest               PASS   320 s
+   equiv-selftest               PASS   250 s
+   check-routed                 PASS   193 s
+   check-clock                  PASS   195 s
+   views                        PASS    67 s
+   14 passed, 0 failed, 330 s
+   early                        PASS   339 s
+   check-selftest               PASS   232 s
+   4 passed, 0 failed, 339 s
+   function                     PASS   376 s
+   check-reset-selftest         PASS     0 s
+   6 passed, 0 failed, 430 s
+   function lane exit 0, place exit 0, placed lane exit 0, build exit 0, checks exit 0
+
+Placement, the build to GDS and the checks of the finished layout follow one another (193, 352 and 330 s), and
+the placed-design lane (339 s) and the function lane (430 s) end inside them. On releases 1.1 and 1.2 the
+project's CI took 0.95 to 1.09 times as long as the clean clones here (1,208, 1,066 and 1,170 s against 1,251,
+1,123 and 1,074 s); on commit 92d012b it took 674 s for the function lane against 376 s here, 1.8 times as long.
+At those ratios the new order would take 14 to 26 minutes there, an estimate and not a run. A clone of commit 07cc9ff, with the new lanes but the
+ECO steps one job at a time, took 16 min 34 s here.

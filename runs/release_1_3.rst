@@ -147,6 +147,36 @@ The draws built earlier with the scripts of commits 0c6bbcd (seed 2) and 11f941a
 repair, gave +20.4 and +26.2 ps of setup at SS and +10.6 and +10.2 ps of hold at FF; their electrical check was
 not run.
 
+DRC draws
+=========
+
+The sign-off's DRC judges 182 of the die's 910 windows in each run. Two more draws of windows ran on the GDS of
+run Z (the clean build of commit 8e938b9), each as ``signoff run --only drc --seed N -j 4`` with its own
+``--out``, side by side and beside the routed check's self-test, with up to 5.0 GB each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Violations
+     - Markers in the rules that stock blocks break too
+     - Time
+   * - default (in the sign-off run)
+     - 0
+     - 87,378
+     - in the whole run
+   * - seed 2
+     - 0 (3 of 3 items passed)
+     - 83,541 in 13 rules
+     - 24 min 40 s
+   * - seed 3
+     - 0 (3 of 3 items passed)
+     - 83,979 in 15 rules
+     - 24 min 57 s
+
+With the default draw, 546 of the 910 windows have been judged on this GDS, at most, since the draws may overlap;
+the rest of the die has not been checked by the deck.
+
 Power
 =====
 
@@ -171,8 +201,18 @@ the instance sums equal the reports' totals.
 
 Every idle window finds the root gate closed and meets the 1.3 budgets (2.43 mW in all, 0.27 mW other than
 leakage, 0.19 mW for the always-on tree, 0.10 mW of cell leakage); 49 lines passed. The last line, the frame
-window against the sign-off's power figure, failed because the sign-off report did not exist yet, and was not
-run again. The armed window's 0.2690 mW other than leakage lies 1 uW under its budget.
+window against the sign-off's power figure, failed because the sign-off report did not exist yet. The armed
+window's 0.2690 mW other than leakage lies 1 uW under its budget.
+
+``make power`` then ran on the clean build of commit 8e938b9 itself, after its sign-off runs, in 10 min 59 s
+beside two placement draws' builds. It gave the same figures in every window and passed all 50 lines, the last
+one included:
+
+.. code-block:: text
+
+   sign-off power    frame window 35.89 mW against the sign-off's 119.81 mW less 84.0 mW of IR-analysis macro
+                     power, 35.81 mW (+0.23%, within 5%) PASS
+   50 passed, 0 failed
 
 .. list-table:: Before and after, at TT
    :header-rows: 1
@@ -201,6 +241,60 @@ run again. The armed window's 0.2690 mW other than leakage lies 1 uW under its b
    * - average over a 4 ms hop
      - 2.51 mW
      - 2.41 mW
+
+Hand-off
+========
+
+``make handoff`` ran on the clean build of commit 8e938b9 (run Z) at 8 threads in 2 min 1 s, and its view check
+passed all 22 lines. Each of the six Liberty views (func and shift at SS, TT and FF) comes from a timer session of
+its own with both flavours' libraries at its corner read, and the mean clock-to-output falls with the corner as it
+should (func: 579.7, 403.9 and 308.1 ps; shift: 617.8, 435.8 and 333.4 ps), so no view carries another corner's
+delays. The ``clk`` pin's load is 3.54, 3.70 and 3.97 fF. The hand-off GDS is run Z's (311e4638...c138), and the
+manifest names the commit as ``8e938b9...-dirty``, because the sign-off's record check had rewritten
+runs/signoff.csv in that clone, as committed in bf0b867.
+
+.. code-block:: text
+
+   lef pins                 85 north, 34 south, 262 west, 131 east of 512 ports, every pin on its edge and layer PASS
+   liberty func corners     mean clock-to-output slow 579.7 ps, typical 403.9 ps, fast 308.1 ps PASS
+   spare cells              1856 spare cells in 116 modules over 10 areas, 13 masters, 1856 fixed, the same 1856 in the netlist PASS
+   revision ties            REVISION 8'h31 from 8 tie pairs, one tie wired in each, the DEF and netlist agreeing, as METAL_REVISION PASS
+   22 passed, 0 failed
+
+``make handoff-selftest`` then ran on the same folder in 8 min 0 s. Each of the six bad copies (obstructions
+grown over the reserved tracks, a pin moved to another edge, VSS pins on M8, an input without its setup arc,
+``pclk`` left out of the constraints, a failed rule) failed its own line and no other (21 passed, 1 failed each),
+and each of the nine bad lists of ties and spares failed as expected: 6 and 9 caught, 0 missed.
+
+Routed check's bad inputs
+=========================
+
+``make check-routed-selftest`` first ran on the clean build of commit 8e938b9 and failed 3 of its 25 cases. The
+clock report's lines at SS, TT and FF were all correct, but the self-test, which recomputes each line's verdict
+from its figures, did not know the report's new line for the always-on mean and called it an unknown item:
+
+.. code-block:: text
+
+   clock_slow: WRONG (unknown item: always-on mean     354.0 ps over 1696 sinks against the core )
+   22 passed, 3 failed
+
+The self-test now recomputes that line too, as the gap against the limit at SS and FF (at TT the report states
+no limit), and a copy of the SS report with the gap changed to +12.4 ps under a PASS is flagged. It then ran on
+the working build, whose DEF is the clean build's byte for byte, at 2 threads in 21 min 19 s, and all 25 cases came
+out as expected:
+
+.. code-block:: text
+
+   clock_slow: as expected (5 passed, 0 failed)
+   clock_slow_against_flow: as expected (43.3 ps here, 43.3 ps in the router's report)
+   clock_fast_against_flow: as expected (35.4 ps here, 35.5 ps in the router's report)
+   setup_missed: fails as expected (setup slack        func SS: worst -240.5 ps at u_datapath.u_lane_array.partial[1][0][17]$_DFF_P_/D, ...)
+   clock_latency: fails as expected (clk insertion      391.2 to 426.6 ps, mean 413.1 ps (limit 380 ps); ...)
+   25 passed, 0 failed
+
+The reset check's bad input for the root gate (tests/cases/reset_root_gate) is now ``make check-reset-selftest`` in
+CI's function lane. On the 1.3 RTL the check reports 3 of 1,100 samples unknown (``core_clk x``) on it and fails,
+while the design passes with none.
 
 Failures on the way
 ===================

@@ -76,6 +76,11 @@ agrees() {
         /^spare flops / { expect(index($0, " elsewhere ") == 0); next }
         /^clk insertion / { expect(number("to -?[0-9.]+ ps") <= number("limit [0-9]+ ps")); next }
         /^clk skew / { expect(number("^clk skew +[0-9.]+") + 0 <= number("limit [0-9]+ ps")); next }
+        /^always-on mean .*\(no limit at TT\)/ { expect(1); next }
+        /^always-on mean / {
+            gap = number(", [-+]?[0-9.]+ ps \\(limit"); if (gap < 0) gap = -gap
+            expect(gap <= number("limit [0-9]+ ps")); next
+        }
         /^router drc / { expect(number("[0-9]+ markers") == 0); next }
         /^unrouted nets / { expect(number("^unrouted nets +[0-9]+") == 0); next }
         /^supply pins / { expect(number("^supply pins +[0-9]+") == 0); next }
