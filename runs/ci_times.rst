@@ -314,3 +314,15 @@ project's CI took 0.95 to 1.09 times as long as the clean clones here (1,208, 1,
 1,123 and 1,074 s); on commit 92d012b it took 674 s for the function lane against 376 s here, 1.8 times as long.
 At those ratios the new order would take 14 to 26 minutes there, an estimate and not a run. A clone of commit 07cc9ff, with the new lanes but the
 ECO steps one job at a time, took 16 min 34 s here.
+
+A clean clone of commit b10ab35, which adds the records above and the routed self-test's reading of the always-on
+line (not a CI step), passed every step in 13 min 43 s, alone on the machine, with the release's GDS checksum:
+
+.. code-block:: text
+
+   1 passed, 0 failed, 180 s
+   2 passed, 0 failed, 325 s
+   14 passed, 0 failed, 318 s
+   4 passed, 0 failed, 333 s
+   6 passed, 0 failed, 410 s
+   function lane exit 0, place exit 0, placed lane exit 0, build exit 0, checks exit 0

@@ -141,7 +141,41 @@ at SS spreads over 9.9 ps (+10.0 to +19.9) and hold at FF over 3.2 ps (+7.4 to +
 seed 2 runs from the input ``wload_tdata[72]`` into a weight-load bank register, and its worst hold at FF from a
 weight-load bank register into the write data of ``g_pair[1]``, the class that missed on release 1.2's seed 2;
 seed 3's worst hold at FF is the same class on ``g_pair[0]``. Seed 2 ends with 5,102 hold cells, above the
-release's bar of 4,700, which applies to the committed draw; the count varies by 1,420 over the three draws.
+release's bar of 4,700, which applies to the committed draw; the count varies by 1,420 over the three draws. The
+hold split (``make hold-split`` on each draw) puts most of the spread in the macro write data, the class whose
+hold depends on where the weight-load registers land against the macros' clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - committed
+     - seed 2
+     - seed 3
+   * - macro write data
+     - 1,919
+     - 2,613
+     - 2,009
+   * - scan hop
+     - 1,004
+     - 1,071
+     - 594
+   * - register to register, through logic
+     - 495
+     - 553
+     - 343
+   * - register from input port
+     - 541
+     - 491
+     - 338
+   * - other classes
+     - 280
+     - 374
+     - 398
+   * - total
+     - 4,239
+     - 5,102
+     - 3,682
 
 The draws built earlier with the scripts of commits 0c6bbcd (seed 2) and 11f941a (seed 3), before the ``scan_en``
 repair, gave +20.4 and +26.2 ps of setup at SS and +10.6 and +10.2 ps of hold at FF; their electrical check was
