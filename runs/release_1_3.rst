@@ -184,9 +184,11 @@ not run.
 DRC draws
 =========
 
-The sign-off's DRC judges 182 of the die's 910 windows in each run. Two more draws of windows ran on the GDS of
-run Z (the clean build of commit 8e938b9), each as ``signoff run --only drc --seed N -j 4`` with its own
-``--out``, side by side and beside the routed check's self-test, with up to 5.0 GB each:
+The sign-off's DRC cuts the GDS into 910 windows, a grid of 35 by 26 of about 10 by 9.6 um, and judges a drawn
+182 of them in each run. Ten more draws of windows ran on the GDS of run Z (the clean build of commit 8e938b9),
+each as ``signoff run --only drc --seed N`` with its own ``--out``: seeds 2 and 3 at 4 cores side by side and beside
+the routed check's self-test, seeds 4 to 7 and then 8 to 11 at 3 cores, four at a time, with up to 5.0 GB each.
+Every draw passed all three items with no violation:
 
 .. list-table::
    :header-rows: 1
@@ -200,16 +202,64 @@ run Z (the clean build of commit 8e938b9), each as ``signoff run --only drc --se
      - 87,378
      - in the whole run
    * - seed 2
-     - 0 (3 of 3 items passed)
+     - 0
      - 83,541 in 13 rules
      - 24 min 40 s
    * - seed 3
-     - 0 (3 of 3 items passed)
+     - 0
      - 83,979 in 15 rules
      - 24 min 57 s
+   * - seed 4
+     - 0
+     - 84,228 in 14 rules
+     - 29 min 57 s
+   * - seed 5
+     - 0
+     - 84,811 in 15 rules
+     - 28 min 35 s
+   * - seed 6
+     - 0
+     - 82,622 in 15 rules
+     - 28 min 5 s
+   * - seed 7
+     - 0
+     - 85,634 in 15 rules
+     - 30 min 3 s
+   * - seed 8
+     - 0
+     - 83,664 in 15 rules
+     - 27 min 59 s
+   * - seed 9
+     - 0
+     - 82,845 in 14 rules
+     - 27 min 15 s
+   * - seed 10
+     - 0
+     - 83,601 in 15 rules
+     - 27 min 46 s
+   * - seed 11
+     - 0
+     - 81,873 in 15 rules
+     - 27 min 36 s
 
-With the default draw, 546 of the 910 windows have been judged on this GDS, at most, since the draws may overlap;
-the rest of the die has not been checked by the deck.
+``scripts/drc_coverage.py`` places each judged window on the grid from the vias that its layout keeps, which the
+run cuts at the window's edge, and counts the windows that any draw judged. The release run repeats the default
+draw. The draws favour the standard-cell area, so each new one adds fewer windows, and those over the SRAMs, which
+the deck sees only as their LEF pins, are drawn least:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_coverage.py --die 349.218 250.56 --grid 35 26 --def build/penticton/final/penticton.def \
+     --macro fakeram7_256x256=33.25x84 --macro fakeram7_64x256=33.25x46.8 DEFAULT/drc DRC2/drc ... DRC11/drc
+   .../drc2/drc: 182 windows, 117 not judged before, 299 in all
+   .../drc7/drc: 182 windows, 17 not judged before, 492 in all
+   .../drc11/drc: 182 windows, 13 not judged before, 553 in all
+   judged 553 of 910 windows (60.8%)
+   windows mostly over macros: 112 of 416 judged; the others: 441 of 494 (89.3%)
+
+After eleven draws 53 windows that are mostly standard cells, and 304 that are mostly SRAM, have not been judged by
+the deck. The script fails on a folder with no window layouts and when two windows fall on one place of the grid,
+as they do on a grid of 10 by 10.
 
 Power
 =====
