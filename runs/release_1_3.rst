@@ -142,8 +142,8 @@ seed 2 runs from the input ``wload_tdata[72]`` into a weight-load bank register,
 weight-load bank register into the write data of ``g_pair[1]``, the class that missed on release 1.2's seed 2;
 seed 3's worst hold at FF is the same class on ``g_pair[0]``. Seed 2 ends with 5,102 hold cells, above the
 release's bar of 4,700, which applies to the committed draw; the count varies by 1,420 over the three draws. The
-hold split (``make hold-split`` on each draw) puts most of the spread in the macro write data, the class whose
-hold depends on where the weight-load registers land against the macros' clock arrival:
+hold split (``make hold-split`` on each draw) puts most of the spread in the macro write data, the class that
+also holds the worst hold at FF on both new draws. Why seed 2 needs 700 more cells there was not traced:
 
 .. list-table::
    :header-rows: 1
