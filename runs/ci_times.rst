@@ -326,3 +326,6 @@ line (not a CI step), passed every step in 13 min 43 s, alone on the machine, wi
    4 passed, 0 failed, 333 s
    6 passed, 0 failed, 410 s
    function lane exit 0, place exit 0, placed lane exit 0, build exit 0, checks exit 0
+
+A clean clone of commit 2caef58, which adds the DRC draws' records and their coverage script, passed every step in
+13 min 17 s in the same way.
