@@ -7,6 +7,5 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # holds until it is acknowledged, so it keeps a bound of one core period and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between asynchronous clocks is met by the synchronizers, not by timing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

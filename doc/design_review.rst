@@ -78,8 +78,8 @@ Verification.
        that the reset discards.
      - serious
      - Every ready and valid output is ANDed with the synchronized reset. After case 17 the reset is also asserted
-       synchronously, so the 2 to 3 cycles before it are specified: transfers complete at the port and their
-       content is discarded with the rest of the state.
+       synchronously, so the 2 to 3 cycles before it are specified. Transfers complete at the port, a word pair
+       whose fourth beat is among them is written, and the rest of their content is discarded with the state.
      - ``+test=resets``: each reset asserted in mid-beat on every stream port and in mid-transfer on APB
    * - 10
      - With WLOAD_ADDR = 1,408, a load offered in the first cycle after ``rst_n`` alone writes from address 0 over the
@@ -123,7 +123,7 @@ Verification.
        write at different edges, so a macro can be written at a wrong address, and a clock gate enable can glitch.
      - serious
      - Reset assertion is synchronized too: ``reset_sync`` has no asynchronous clear, and ports and logic enter reset
-       on the same edge. The minimum reset length is 60 ns.
+       on the same edge. The minimum reset length is 60 ns at the rated clocks.
      - ``+test=resets``: ``rst_n`` asserted in each cycle of a word pair write, then frames checked against the model
        with the image unchanged, and the four-state reset simulation
    * - 18
@@ -131,7 +131,7 @@ Verification.
      - serious
      - A load is armed only by a software write of WLOAD_ADDR. Arming is cleared by either reset and at
        ``wload_tlast``, and the resend never arms. A packet offered unarmed or while enabled is dropped through its
-       ``wload_tlast`` and flagged.
+       ``wload_tlast`` and flagged. Software arms the next load once the interrupted packet has ended at the port.
      - ``+test=wload`` and ``+test=resets``: ``rst_n`` in mid-load, the rest of the packet is dropped with
        WLOAD_DROPPED and the weights match the image
    * - 19

@@ -197,23 +197,13 @@ Resets
 both clocks, and the top may assert and release them at any time, in either order and with any overlap. Each pin is
 sampled by a two-flop synchronizer of its own domain, so the internal reset asserts and releases 2 to 3 cycles after
 the pin, and each pin is also carried into the other domain through a synchronizer. Both clocks must therefore run
-during a reset. The constraints bound each pin to its synchronizers at one core period with no hold check, so the
-top adds no synchronizer and no timing on the reset nets.
+through a reset and the resend after it (the interface specification, section Ports). The constraints bound each pin
+to its synchronizers at one core period with no hold check, so the top adds no synchronizer and no timing on the
+reset nets.
 
-Both resets must be asserted for at least 60 ns. The specification, section Resets, derives the figure from the
-slower domain:
-
-.. csv-table:: Minimum reset length
-   :header: Step, Time
-
-   "the other domain's two-stage synchronizer sees the pin, up to 3 ``pclk`` cycles", 30 ns
-   "one ``pclk`` cycle with the reset seen, to clear that domain's end of each handshake", 10 ns
-   "margin for input skew and for the clock gates opening, 2 cycles", 20 ns
-   "minimum assertion of ``rst_n`` and of ``presetn``", 60 ns
-
-The ``clk`` side's own chain needs 3 cycles (2.9 ns). No reset writes the macros, so the weights survive every
-reset, but after power-up the weight image must be loaded before the first frame (the interface specification,
-section Weight load).
+The minimum length of each reset is given in the interface specification, section Resets, and derived in the
+specification, section Resets. No reset writes the macros, so the weights survive every reset, but after power-up
+the weight image must be loaded before the first frame (the interface specification, section Weight load).
 
 Scan
 ====
@@ -243,7 +233,8 @@ Clock domain crossings
 ======================
 
 ``clk`` and ``pclk`` are asynchronous, and the top may take them from unrelated sources. Every signal between the
-two domains crosses inside the block through a two-flop synchronizer. Control, status and errors use toggle
+two domains crosses inside the block through a two-flop synchronizer, or is a word held stable until a synchronized
+toggle has qualified it. Control, status and errors use toggle
 handshakes whose data are held until acknowledged, and each reset pin is synchronized into both domains (the
 specification, section Clock domain crossings). The constraints bound paths between the clocks to one core period
 and drop their hold checks. Sign-off run S found 110 crossings, each under a listed scheme, and none unlisted. The

@@ -35,7 +35,7 @@ the interface, in both directions.
      - 1
      - async
      - north
-     - core reset, active low, at least 60 ns
+     - core reset, active low, minimum length in section Resets
    * - ``pclk``
      - in
      - 1
@@ -47,7 +47,7 @@ the interface, in both directions.
      - 1
      - async
      - north
-     - APB reset, active low, at least 60 ns
+     - APB reset, active low, minimum length in section Resets
    * - ``feat_tvalid``, ``feat_tlast``
      - in
      - 1
@@ -154,6 +154,9 @@ the interface, in both directions.
 Beats are counted from 0, and byte k of a beat is ``tdata[8k+7:8k]``. The streams carry no ``tkeep``, ``tstrb``,
 ``tid`` or ``tuser``.
 
+``pclk`` may stop between APB accesses, but not from the fall of a reset pin until the resend after it has been
+applied.
+
 Frames
 ======
 
@@ -173,8 +176,8 @@ CTRL.ENABLE. From then on every complete feature frame starts a frame of the net
 * A frame starts when every one of these holds: the core's copy of ENABLE is 1, no resend is pending
   (CONFIG_PENDING = 0), the feature buffer holds a complete frame, no weight load is open, no CLEAR_STATE is pending
   and no frame is in progress.
-* A frame is in progress from the cycle after it starts until the cycle after its mask is committed to the staging
-  register (STATUS.FRAME_BUSY).
+* A frame is in progress from the cycle after it starts to the cycle in which its mask is committed to the staging
+  register (STATUS.FRAME_BUSY), so the next frame can start in the cycle after the commit.
 * The feature buffer holds one frame. ``feat_tready`` goes low on the last beat of a frame and comes back once the
   input projection has read band 127, about 130 cycles after the frame starts, so the next frame can be received
   while the current one runs.
@@ -246,8 +249,8 @@ Weight load errors
 
 * A word pair whose address is 1536 or above is not written and sets ERRORS.WLOAD_RANGE. The packet goes on, and
   later word pairs are not written either.
-* A ``wload_tlast`` that does not end a word pair drops that partial word pair and sets ERRORS.WLOAD_PARTIAL. The
-  word pairs before it are written.
+* A ``wload_tlast`` of a loaded packet that does not end a word pair drops that partial word pair and sets
+  ERRORS.WLOAD_PARTIAL. The word pairs before it are written.
 * A packet offered while the block is enabled, or while no load is armed, is dropped as above.
 
 Registers
@@ -290,11 +293,11 @@ with no effect. The access timing and the order of events follow below.
      - [0] ENABLED, the core's copy of CTRL.ENABLE.
        [1] FRAME_BUSY, a frame is in progress.
        [2] LOAD_OPEN, a weight load packet is being written.
-       [3] LOAD_ARMED, a WLOAD_ADDR write has armed a load that has not yet opened.
+       [3] LOAD_ARMED, a load is armed, from the WLOAD_ADDR write to the ``wload_tlast`` of the packet that it loads.
        [4] CLEAR_PENDING, a CLEAR_STATE waits for the frame in progress.
        [5] CONFIG_PENDING, the core left reset and waits for the resent control values.
        [6] CORE_RESET, the core is in reset.
-       [7] MASK_PENDING, the staging register holds a mask frame not yet sent.
+       [7] MASK_PENDING, the staging register holds a mask frame whose last beat has not been accepted.
        [14:8] RING_COUNT, valid ring slots (0 to 64).
    * - 0x010
      - ERRORS
@@ -403,7 +406,8 @@ one wait state. ``apb_pslverr`` and ``apb_prdata`` are valid only in the cycle i
 The limit of 8 wait states for a crossing access comes from one cycle to start the request, up to 3 ``pclk``
 cycles for the acknowledge to pass its synchronizer, one ``pclk`` cycle for the request's synchronizer and the
 core's work (about 4 ``clk`` cycles), one cycle to register ``apb_pready`` and 2 cycles of margin. A write that meets
-the resend after a reset waits for the resend first, which the limit does not cover.
+the resend after a reset waits for the resend first, which the limit does not cover. The limits hold at the rated
+clocks.
 
 Order of effects
 ----------------
@@ -445,9 +449,8 @@ Requests that meet
      - one load, from the last address
    * - CLEAR_STATE while a frame is in progress
      - the frame finishes on its own state. The clear is applied after it, before any other frame starts.
-   * - CLEAR_STATE and a frame start in the same core cycle
-     - the frame starts on the old state and the clear follows it. Because software cannot see that cycle, the
-       order is free between a CLEAR_STATE write and a feature frame whose last beat is accepted before the write
+   * - CLEAR_STATE written while no frame is in progress, and a frame completing in the buffer
+     - the order is free between the write and a feature frame whose last beat is accepted before the write
        completes. A testbench issues the write with FRAME_BUSY = 0 and no complete frame buffered.
    * - CLEAR_STATE while a load is open
      - applied at once, the load goes on
@@ -457,13 +460,16 @@ Requests that meet
      - the bit stays set
    * - STATUS read while a frame ends
      - either value of FRAME_BUSY, FRAME_COUNT and RING_COUNT, all from the same core cycle
+   * - read of STATUS, FRAME_COUNT, WLOAD_WORDS or FRAME_CYCLES while ``rst_n`` falls or rises
+     - either the snapshot or the values in core reset (STATUS 0x40, counters 0)
 
 Resets
 ======
 
 Each reset pin is synchronized in its own domain, so the block enters reset 2 to 3 cycles of that domain's clock
-after the pin falls and leaves it 2 to 3 cycles after the pin rises. Both resets must last at least 60 ns (the
-specification, section Resets, derives the figure). The weights and the ring contents survive both resets.
+after the pin falls and leaves it 2 to 3 cycles after the pin rises. Both resets must last at least 60 ns, and at
+least 6 cycles of the slower clock where a clock runs below its rated frequency (the specification, section Resets,
+derives the figure). The weights and the ring contents survive both resets.
 
 Core reset (``rst_n``)
 ----------------------
@@ -488,13 +494,15 @@ Core reset (``rst_n``)
        = 1, and reads of FRAME_COUNT, WLOAD_WORDS and FRAME_CYCLES return 0. ERRORS is kept.
 
 Beats transferred in the 2 to 3 cycles between the fall of ``rst_n`` and the synchronized reset complete at the
-port, but their content is discarded with everything else that the reset clears. A partly received feature frame,
-the frame in progress with its mask, a partial word pair of a load and any error events not yet reported are lost.
+port. A word pair whose fourth beat is among them is written. The rest of their content is discarded with everything
+else that the reset clears. A partly received feature frame, the frame in progress with its mask, a word pair with
+fewer than four beats transferred and any error events not yet reported are lost.
 FRAME_COUNT, WLOAD_WORDS, FRAME_CYCLES, both hidden states and the ring count restart from 0.
 
 The load arming is cleared, and the resend never arms. A weight packet that was interrupted by the reset is taken
 as a new packet after the resend and dropped through its ``wload_tlast`` with WLOAD_DROPPED, so the rest of it is
-never written at the re-sent address. Software restarts a load with a new WLOAD_ADDR write.
+never written at the re-sent address. Software restarts a load with a new WLOAD_ADDR write once the interrupted
+packet has ended at the port.
 
 APB reset (``presetn``)
 -----------------------
@@ -506,8 +514,10 @@ APB reset (``presetn``)
    * - Port
      - Behaviour
    * - ``apb_pready``, ``apb_pslverr``
-     - low from the first cycle of the synchronized reset. An access in progress is abandoned, and since the reset
-       clears every register it leaves no effect.
+     - low from the first cycle of the synchronized reset. An access in progress is abandoned, and the registers
+       take their reset values. A CTRL or COMMAND write whose request has reached the core may already be applied
+       there. A CLEAR_STATE is then carried out, and ENABLE = 1 holds until the core sees the reset, so feature beats
+       may be taken and a frame may start, which finishes and sends its mask.
    * - ``apb_prdata``
      - 0 after reset, valid only with ``apb_pready``
    * - streams
@@ -515,7 +525,8 @@ APB reset (``presetn``)
        starts. The load arming is cleared and an open load runs on to ``wload_tlast``. ``feat_tready`` and
        ``wload_tready`` are low until the resend is applied, after which the register values (ENABLE = 0) hold.
 
-CTRL, WLOAD_ADDR and ERRORS read 0 after the reset. The core's counters and state are not cleared.
+CTRL, WLOAD_ADDR and ERRORS read 0 after the reset. Error events not yet reported are lost. The core's counters
+and state are not cleared.
 
 After either reset
 ------------------

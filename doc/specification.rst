@@ -493,7 +493,8 @@ Both resets
 Minimum length
 --------------
 
-Both resets must be asserted for at least 60 ns (6 ``pclk`` cycles). The slower domain sets the figure:
+The slower clock sets the minimum length of both resets (interface specification, section Resets). At the rated
+clocks that is ``pclk``:
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +517,8 @@ asserts, and every core flop then clears in one cycle with the gates open, so th
 Clock domain crossings
 ======================
 
-Every crossing goes through ``sync_cell`` (two flops) and carries either a single level or a toggle with data held
-stable until it is acknowledged.
+Every crossing is a level or a toggle that passes through a ``sync_cell`` (two flops). The data word of a toggle
+crosses without a synchronizer and is held stable until the toggle is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +547,7 @@ stable until it is acknowledged.
 
 Because a control write completes only after its acknowledge and every status read takes a fresh snapshot, a read
 always sees the effect of every completed write. Pending bits keep any number of events between two transfers, so
-no event is lost.
+no event is lost outside a reset.
 
 Clocks and modes
 ================
@@ -572,8 +573,9 @@ Clocks and modes
      - 30 ps, 8 ps
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and extracted parasitics. The two functional
-clocks are asynchronous groups, and only the ``sync_cell`` inputs cross between them. The port budgets are listed with
-the ports in the interface specification.
+clocks are asynchronous. Every path between them ends at a ``sync_cell`` or at a word held by its handshake, and is
+bounded by one core period with no hold check. The port budgets are listed with the ports in the interface
+specification.
 
 We size every stage for about 10 to 12 gate levels at SS. A 32-bit adder fits one cycle, an 8 x 8 multiplier with its
 register fits one cycle, and a 32 x 16 multiply and a BF16 add take two.
