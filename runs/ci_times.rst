@@ -312,8 +312,8 @@ Placement, the build to GDS and the checks of the finished layout follow one ano
 the placed-design lane (339 s) and the function lane (430 s) end inside them. On releases 1.1 and 1.2 the
 project's CI took 0.95 to 1.09 times as long as the clean clones here (1,208, 1,066 and 1,170 s against 1,251,
 1,123 and 1,074 s); on commit 92d012b it took 674 s for the function lane against 376 s here, 1.8 times as long.
-At those ratios the new order would take 14 to 26 minutes there, an estimate and not a run. A clone of commit 07cc9ff, with the new lanes but the
-ECO steps one job at a time, took 16 min 34 s here.
+At those ratios the new order would take 14 to 26 minutes there. A clone of commit 07cc9ff, with the new lanes but
+the ECO steps one job at a time, took 16 min 34 s here.
 
 A clean clone of commit b10ab35, which adds the records above and the routed self-test's reading of the always-on
 line (not a CI step), passed every step in 13 min 43 s, alone on the machine, with the release's GDS checksum:
@@ -329,3 +329,7 @@ line (not a CI step), passed every step in 13 min 43 s, alone on the machine, wi
 
 A clean clone of commit 2caef58, which adds the DRC draws' records and their coverage script, passed every step in
 13 min 17 s in the same way.
+
+The project's CI passed on commit e9adb44 (records only since 2caef58) in 902 s, 15 min 2 s, inside the 30-minute
+aim and 1.13 times the clean clone here. The ECO self-test's ``slow_path`` case passed there. The project keeps no
+step log of a run that passed, so its step times are not known.
