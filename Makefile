@@ -83,7 +83,7 @@ $(STITCH): $(BUILD)/stamps/stitch.sum
 $(PLACED): $(BUILD)/stamps/place.sum
 	$(call layout_stage,flow/place.tcl)
 
-# The threshold-voltage swap, judged at placement before the tree (doc/specification.rst,
+# The threshold-voltage swap, judged at placement before the tree (the specification,
 # section Threshold voltages).
 $(SWAPPED) $(BUILD)/placed.def &: $(BUILD)/stamps/vt.sum
 	$(call layout_stage,flow/vt_swap.tcl)
