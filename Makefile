@@ -143,6 +143,33 @@ check-reset-selftest:
 	  test $$status -ne 0 && grep -q '^unknown .*core_clk x' $(CHECKS)/reset_bad/check.log \
 	  && grep -q '^control outputs: [0-9]* samples .*, [1-9][0-9]* unknown FAIL$$' $(CHECKS)/reset_bad/check.log
 
+# Clock gating on the RTL in the power bench's windows. The root gate passes no edge in an idle window,
+# and the accumulators take one edge for each accumulate cycle of the schedule.
+.PHONY: check-gating check-gating-selftest
+check-gating:
+	bash scripts/check_gating.sh rtl $(CHECKS)/gating
+
+# Four survivors of the sign-off's mutant draw (tests/cases/mutants), each on a copy of the RTL, must
+# fail the gating check in the window named with it, on that window's figure alone.
+GATING_MUTANTS := lane_array_acc_enable:frame sequencer_gate_active_clear:idle datapath_control_seen_stuck:idle \
+  register_sync_error_wake_inverted:idle
+check-gating-selftest:
+	@failed=0; \
+	for entry in $(GATING_MUTANTS); do \
+	  name=$${entry%%:*}; window=$${entry##*:}; work=$(CHECKS)/gating_bad/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -R rtl $$work/rtl; \
+	  if ! patch --batch --fuzz=0 -s -p1 -d $$work < tests/cases/mutants/$$name.patch; then \
+	    echo "$$name: the patch does not apply"; failed=1; continue; fi; \
+	  bash scripts/check_gating.sh $$work/rtl $$work/run $$window > $$work/check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$$name: NOT caught in the $$window window, see $$work/check.log"; failed=1; \
+	  elif grep -q "^POWER BENCH FAIL $$window: 1 errors$$" $$work/run/$$window.log \
+	    && grep -q "^POWER BENCH FAIL .*: the \(root gate passed\|accumulators took\) " $$work/run/$$window.log; then \
+	    echo "$$name: caught, $$(grep -m1 "^$$window: FAIL" $$work/check.log | sed 's/.*(exit 0, \(.*\)), see.*/\1/')"; \
+	  else \
+	    echo "$$name: fails for another cause, see $$work/check.log"; failed=1; fi; \
+	done; exit $$failed
+
 # Read wires routed across each vertical cut of a half band, against the tracks that it offers.
 check-read-wires: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
@@ -276,7 +303,8 @@ early: $(BUILD)/placed.def
 # at a time on 2 threads each, the longest first; none of the checks reads the views. Each lane holds the files that another builds as
 # they are (make -o), so that no two steps rebuild or restamp one. Each step runs whatever the
 # others do, prints its time, and any failure fails the whole.
-CI_FUNCTION := test-model function check-reset check-reset-selftest formal-survivors formal-clock-control
+CI_FUNCTION := test-model function check-reset check-reset-selftest check-gating check-gating-selftest \
+  formal-survivors formal-clock-control
 CI_PLACE := place
 CI_PLACED_CHECKS := picture early check-floorplan check-selftest
 CI_BUILD := gds equiv-inputs
@@ -313,7 +341,7 @@ ci:
 # 36 GB (record Release 1.1).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 10
-OWN_CHECKS := check-floorplan check-scan check-reset check-scan-reset check-clock check-rules check-read-wires \
+OWN_CHECKS := check-floorplan check-scan check-reset check-gating check-scan-reset check-clock check-rules check-read-wires \
   check-routed hold-split eco-trial
 
 .PHONY: signoff

@@ -1188,3 +1188,6 @@ runs below.
    * - ``make power``, idle windows with ENABLE cleared while a partial frame is held, while a whole frame waits, and
        with a load armed but unused
      - the root gate closed in each window
+   * - ``make check-gating``, the same windows on the RTL
+     - no root gate edge in any idle window, and 1,472 accumulator clock edges a frame (the 1,536 MAC cycles less
+       the 64 score cycles)

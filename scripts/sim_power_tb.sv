@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Activity of the routed netlist in one power window, frames back to back or one of the idle cases.
+// Activity of the routed netlist in one power window, frames back to back or one of the idle cases. With
+// RTL_GATING_CHECK, on the RTL, the edges of two gated clocks in the window are checked instead.
 module sim_power_tb;
 
   localparam realtime CLK_HALF = 0.476ns;
@@ -111,6 +112,27 @@ module sim_power_tb;
 
   always @(posedge clk) clk_cycles <= clk_cycles + 1;
 
+`ifdef RTL_GATING_CHECK
+  // GATED CLOCKS
+  // On the RTL the gated clocks keep their names. The accumulators take one edge for each column and
+  // P x V cycle of the schedule, its 1,536 MAC cycles less the 64 of the scores, which use the trees.
+  // They are counted from the enable to the last mask, so that every frame counted has finished.
+  localparam int ACC_CYCLES_PER_FRAME = 1536 - 64;
+
+  int root_edges = 0;
+  int acc_edges = 0;
+  bit counting = 1'b0;
+  bit counting_acc = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (counting) root_edges++;
+  end
+
+  always @(posedge dut.u_datapath.u_lane_array.acc_clk) begin
+    if (counting_acc) acc_edges++;
+  end
+`endif
+
   always @(posedge clk) begin
     if (rst_n && mask_tvalid && mask_tready) begin
       if (mask_tdata !== masks[mask_beats]) begin
@@ -215,13 +237,32 @@ module sim_power_tb;
 
   // WINDOW
   task automatic dump_start();
+`ifdef RTL_GATING_CHECK
+    counting = 1'b1;
+`else
     $dumpfile(vcd_file);
     $dumpvars(2, dut);
+`endif
     $display("POWER WINDOW %s start %0t", window, $time);
   endtask
 
   task automatic dump_stop(input realtime start_time);
+`ifdef RTL_GATING_CHECK
+    counting = 1'b0;
+    if (window == "frame") begin
+      counting_acc = 1'b0;
+      $display("POWER ACC_EDGES %0d in %0d frames", acc_edges, masks_done);
+      if (masks_done != frames_to_send || acc_edges != frames_to_send * ACC_CYCLES_PER_FRAME) begin
+        fail($sformatf("the accumulators took %0d clock edges in %0d frames, not %0d", acc_edges, masks_done,
+                       frames_to_send * ACC_CYCLES_PER_FRAME));
+      end
+    end else begin
+      $display("POWER ROOT_EDGES %0d in %0d cycles", root_edges, idle_cycles);
+      if (root_edges != 0) fail($sformatf("the root gate passed %0d clock edges in the idle window", root_edges));
+    end
+`else
     $dumpflush;
+`endif
     $display("POWER WINDOW %s end %0t length_ns %0.3f", window, $time, ($realtime - start_time));
   endtask
 
@@ -270,6 +311,9 @@ module sim_power_tb;
     wload_send_image();
     apb_read(WLOAD_WORDS_ADDR, data);
     if (data !== IMAGE_PAIRS) fail($sformatf("WLOAD_WORDS reads %0d after the image", data));
+`ifdef RTL_GATING_CHECK
+    counting_acc = 1'b1;
+`endif
     apb_write(CTRL_ADDR, 32'd1);
 
     // frames back to back
