@@ -170,6 +170,21 @@ check-gating-selftest:
 	    echo "$$name: fails for another cause, see $$work/check.log"; failed=1; fi; \
 	done; exit $$failed
 
+# The FP32 adder of the score unit alone, against the model's sums of +0 and normal operands, and
+# the same run on the adder with the hidden bit of survivor 17 (tests/cases/mutants), which must fail.
+.PHONY: check-fp32-adder check-fp32-adder-selftest
+check-fp32-adder:
+	bash scripts/check_fp32_adder.sh rtl $(CHECKS)/fp32_adder
+
+check-fp32-adder-selftest:
+	@work=$(CHECKS)/fp32_adder_bad; rm -rf $$work && mkdir -p $$work && cp -R rtl $$work/rtl; \
+	patch --batch --fuzz=0 -s -p1 -d $$work < tests/cases/mutants/fp32_adder_hidden_bit.patch || exit 1; \
+	bash scripts/check_fp32_adder.sh $$work/rtl $$work/run > $$work/check.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FP32 ADDER FAIL [1-9][0-9]* of [0-9]* vectors$$" $$work/run/adder.log; then \
+	  echo "fp32_adder_hidden_bit: caught, $$(grep '^FP32 ADDER FAIL [0-9]* of' $$work/run/adder.log | cut -d' ' -f4-)"; \
+	else \
+	  echo "fp32_adder_hidden_bit: NOT caught (exit $$status), see $$work/check.log"; exit 1; fi
+
 # Read wires routed across each vertical cut of a half band, against the tracks that it offers.
 check-read-wires: $(FINAL_DEF)
 	@mkdir -p $(CHECKS)
@@ -304,7 +319,7 @@ early: $(BUILD)/placed.def
 # they are (make -o), so that no two steps rebuild or restamp one. Each step runs whatever the
 # others do, prints its time, and any failure fails the whole.
 CI_FUNCTION := test-model function check-reset check-reset-selftest check-gating check-gating-selftest \
-  formal-survivors formal-clock-control
+  check-fp32-adder check-fp32-adder-selftest formal-survivors formal-clock-control
 CI_PLACE := place
 CI_PLACED_CHECKS := picture early check-floorplan check-selftest
 CI_BUILD := gds equiv-inputs

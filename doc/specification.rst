@@ -1130,7 +1130,9 @@ The reference model is Python with NumPy and defines every bit of the result. It
 weights, biases, multipliers, shifts and the score scale, and it generates the testbench cases. Its own tests check
 it against independent computations: requantization against exact rationals, the gate functions within the error
 above, the exponential within one BF16 unit, FP32 additions against IEEE single, and the frame against a second
-implementation that reads every operand from image addresses.
+implementation that reads every operand from image addresses. The RTL's FP32 adder is also run alone against
+the model's additions over its whole operand range, +0 and normal numbers whose sum stays finite, because the
+block's exponential sums reach only part of it (``make check-fp32-adder``).
 
 The generated weights are random INT8 with per-row multipliers and per-pass shifts calibrated on synthetic frames,
 so that gate inputs fall in the useful range of each function. On the 72-frame workload case no pass saturates more
