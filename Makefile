@@ -258,10 +258,17 @@ check-routed-selftest: $(FINAL_DEF)
 	  bash tests/checks/routed.sh
 
 # Hold cells of the finished layout by the kind of endpoint behind them.
-.PHONY: hold-split
+.PHONY: hold-split macro-hold
 hold-split: $(FINAL_DEF)
 	HOLD_DEF=$< HOLD_REPORT=$(FINAL_DIR)/hold_split.txt openroad -no_init -exit scripts/hold_split.tcl
 	cat $(FINAL_DIR)/hold_split.txt
+
+# Hold cells on each macro's write data against the lead of the macro's clock over its source registers,
+# at FF (record Release 1.3, section Macro write data over the draws).
+macro-hold: $(FINAL_DEF)
+	ROUTED_DEF=$< ROUTED_SPEF=$(FINAL_DIR)/$(DESIGN).spef BUILD_DIR=$(CHECKS) CLOCK_CORNER=fast \
+	  openroad -no_init -exit scripts/macro_hold.tcl > $(FINAL_DIR)/macro_hold.log 2>&1; status=$$?; \
+	  sed -n '/^macro /,$$p' $(FINAL_DIR)/macro_hold.log; exit $$status
 
 # Product rules on the routed layout; the report goes with the hand-over.
 .PHONY: check-rules check-rules-selftest

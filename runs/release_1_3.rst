@@ -143,7 +143,7 @@ weight-load bank register into the write data of ``g_pair[1]``, the class that m
 seed 3's worst hold at FF is the same class on ``g_pair[0]``. Seed 2 ends with 5,102 hold cells, above the
 release's bar of 4,700, which applies to the committed draw; the count varies by 1,420 over the three draws. The
 hold split (``make hold-split`` on each draw) puts most of the spread in the macro write data, the class that
-also holds the worst hold at FF on both new draws. Why seed 2 needs 700 more cells there was not traced:
+also holds the worst hold at FF on both new draws (traced in the next section):
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +180,61 @@ also holds the worst hold at FF on both new draws. Why seed 2 needs 700 more cel
 The draws built earlier with the scripts of commits 0c6bbcd (seed 2) and 11f941a (seed 3), before the ``scan_en``
 repair, gave +20.4 and +26.2 ps of setup at SS and +10.6 and +10.2 ps of hold at FF; their electrical check was
 not run.
+
+Macro write data over the draws
+-------------------------------
+
+Each macro's 256 write-data pins need 50 ps of hold at every corner, on top of any lead of the macro's clock over
+that of the registers that drive the data. ``scripts/macro_hold.tcl`` reads, at FF in a session of its own, each
+macro's clock arrival, the latest arrival at the registers behind its write data, and the hold cells on the
+repeater chain ahead of each pin (a cell shared by several pins counts for each). We ran it on the committed
+draw (the clean clone of commit 16c82d7, whose GDS is run Z's) and on draws 2 and 3 rebuilt from the same
+commit, which gave the same hold-cell totals as above (5,102 and 3,682). The lead of the macro clock, averaged
+over each group, against the hold cells that the group's pins carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - committed
+     - seed 2
+     - seed 3
+   * - ring (4), macro clock against source
+     - -8.7 ps
+     - +0.2 ps
+     - -20.0 ps
+   * - ring, hold cells on the pins' chains
+     - 1,185
+     - 1,618
+     - 1,004
+   * - weight pairs 0 and 1 (4), macro clock against source
+     - +1.6 ps
+     - +2.8 ps
+     - +11.1 ps
+   * - pairs 0 and 1, hold cells
+     - 722
+     - 904
+     - 1,027
+   * - weight pairs 2 to 5 (8), macro clock against source
+     - +3.2 ps
+     - +11.0 ps
+     - +2.4 ps
+   * - pairs 2 to 5, hold cells
+     - 105
+     - 269
+     - 123
+   * - all pins (counted per pin)
+     - 2,012
+     - 2,790
+     - 2,153
+
+Within each group the hold cells follow the macro clock's lead over its source registers. Seed 2's tree clocks
+the ring macros 8.9 ps later against their sources than the committed draw does, and pairs 2 to 5 7.8 ps later,
+and those two groups take 597 of its 778 extra pin-counted cells. Seed 3 clocks the ring 11.3 ps earlier and
+needs fewer cells there, but pairs 0 and 1 9.5 ps later and more cells there. Pairs 2 to 5 carry few cells at any
+of these leads. The spread of the hold cells between draws is therefore
+the spread of the clock tree's arrivals at the macros, about 10 ps either way at FF, against their sources.
+Why the tree lands later at those macros on seed 2 was not followed further into the tree.
 
 DRC draws
 =========
