@@ -316,6 +316,58 @@ After eleven draws 53 windows that are mostly standard cells, and 304 that are m
 the deck. The script fails on a folder with no window layouts and when two windows fall on one place of the grid,
 as they do on a grid of 10 by 10.
 
+Six more draws, seeds 12 to 17, ran on the GDS of the clean clone of commit 16c82d7, whose checksum is run Z's
+(311e4638...c138), three at a time at 3 cores on a slower machine, 34 to 36 min each with up to 5.0 GB. Every one
+passed all three items with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Violations
+     - Markers in the rules that stock blocks break too
+     - Time
+   * - seed 12
+     - 0
+     - 83,969 in 14 rules
+     - 34 min 45 s
+   * - seed 13
+     - 0
+     - 82,605 in 15 rules
+     - 33 min 59 s
+   * - seed 14
+     - 0
+     - 83,211 in 14 rules
+     - 35 min 36 s
+   * - seed 15
+     - 0
+     - 86,489 in 14 rules
+     - 34 min 33 s
+   * - seed 16
+     - 0
+     - 85,319 in 14 rules
+     - 34 min 47 s
+   * - seed 17
+     - 0
+     - 83,824 in 15 rules
+     - 33 min 57 s
+
+The window layouts of the eleven earlier draws were not kept on this machine. Each draw was started again on the
+same GDS and stopped once its 182 windows were cut, before the deck judged any of them, so that the script could
+place them; their verdicts are those above. The script then gives the earlier counts again (299 after seed 2, 553
+after seed 11), and the new draws take them to 613:
+
+.. code-block:: text
+
+   .../drc12/drc: 182 windows, 13 not judged before, 566 in all
+   .../drc17/drc: 182 windows, 9 not judged before, 613 in all
+   judged 613 of 910 windows (67.4%)
+   windows mostly over macros: 162 of 416 judged; the others: 451 of 494 (91.3%)
+
+The six draws added 10 standard-cell windows and 50 over the SRAMs. At about two new standard-cell windows a draw,
+more draws were not run. 43 windows that are mostly standard cells, and 254 that are mostly SRAM, have not been
+judged by the deck.
+
 Power
 =====
 
