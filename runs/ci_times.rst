@@ -333,3 +333,43 @@ A clean clone of commit 2caef58, which adds the DRC draws' records and their cov
 The project's CI passed on commit e9adb44 (records only since 2caef58) in 902 s, 15 min 2 s, inside the 30-minute
 aim and 1.13 times the clean clone here. The ECO self-test's ``slow_path`` case passed there. The project keeps no
 step log of a run that passed, so its step times are not known.
+
+The build machine was then replaced by a slower one of the same size (15 cores, 47 GB), whose placement took
+241 to 317 s where the old one took 180 to 193 s. Clean clones there, each with an empty HOME and the release's
+GDS checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - What it adds
+     - Time
+     - Beside it
+   * - 3ccd5fd
+     - documents and records only
+     - 24 min 29 s
+     - a start of the same run in a folder that it then shared, stopped, and short simulations
+   * - 16c82d7
+     - the RTL gating check and its self-test in the function lane
+     - 19 min 17 s
+     - short simulations
+   * - 9212ae7
+     - the FP32 adder's test and its self-test in the function lane
+     - 16 min 48 s
+     - nothing
+
+.. code-block:: text
+
+   gds                          PASS   415 s
+   14 passed, 0 failed, 350 s
+   early                        PASS   446 s
+   check-gating                 PASS     1 s
+   check-gating-selftest        PASS     2 s
+   check-fp32-adder             PASS     0 s
+   check-fp32-adder-selftest    PASS     0 s
+   10 passed, 0 failed, 529 s
+   function lane exit 0, place exit 0, placed lane exit 0, build exit 0, checks exit 0
+
+The four new steps take seconds. On 3ccd5fd the sign-off's function step first stopped at once because a run of
+``.ci/run`` started earlier in the same folder had left files in its output folder; the folder was cloned again
+and that run is the one timed.
