@@ -504,3 +504,27 @@ pins at up to 405 ps by the placement estimate. The tree step now buffers the SE
 30 um, beside its repeater (55 gates), and placement repairs the trees once more with the case analysis lifted.
 Placement draw 3 first stopped in the swap stage, where the slew repair's LVT buffers took one endpoint from +0.6
 to -0.4 ps with no swapped cell near it; the stage now accepts such a path within its 1 ps tolerance.
+
+Sign-off on the replaced machine
+================================
+
+The build machine was replaced by a slower one (15 cores, 47 GB; record CI times). ``make signoff`` on a clean
+clone of commit 593aae8, which adds the RTL gating check to the own scripts and changes no flow script, ran alone
+there in 55 min 24 s, with up to 13.5 GB in one process. It gave run Z's GDS again and SIGNOFF PASS, and
+runs/signoff.csv came out with the same 14 figures as run Z, so the file did not change:
+
+.. code-block:: text
+
+   gds                          PASS   562 s
+   check-gating                 PASS     0 s
+   eco-trial                    PASS   265 s
+   11 passed, 0 failed, 322 s
+   PASS  slack        36 of 36 items passed, 947 s
+   PASS  drc          3 of 3 items passed, 1541 s
+   PASS  routing      6 of 6 items passed, 2333 s
+   SIGNOFF PASS penticton: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   build exit 0, own scripts exit 0, sign-off exit 0
+
+The clone stood outside the project's workspace, where the sign-off finds no locked copy, so its lock check was
+not applicable there. ``signoff lock`` in the workspace passed on the same commit (none of the 12 locked files
+missing or changed).
