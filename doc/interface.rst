@@ -515,9 +515,11 @@ APB reset (``presetn``)
      - Behaviour
    * - ``apb_pready``, ``apb_pslverr``
      - low from the first cycle of the synchronized reset. An access in progress is abandoned, and the registers
-       take their reset values. A CTRL or COMMAND write whose request has reached the core may already be applied
-       there. A CLEAR_STATE is then carried out, and ENABLE = 1 holds until the core sees the reset, so feature beats
-       may be taken and a frame may start, which finishes and sends its mask.
+       take their reset values. A CTRL, COMMAND or WLOAD_ADDR write whose request has reached the core may already
+       be applied there. A CLEAR_STATE is then carried out. ENABLE = 1 holds until the core sees the reset, so
+       feature beats may be taken and a frame may start, which finishes and sends its mask. A WLOAD_ADDR write arms
+       a load, so a packet whose first beat is taken before the core sees the reset is loaded from that address and
+       runs on to its ``wload_tlast``.
    * - ``apb_prdata``
      - 0 after reset, valid only with ``apb_pready``
    * - streams
