@@ -170,6 +170,31 @@ check-gating-selftest:
 	    echo "$$name: fails for another cause, see $$work/check.log"; failed=1; fi; \
 	done; exit $$failed
 
+# The APB reset against a WLOAD_ADDR or CTRL write that is still crossing to the core, on the RTL.
+.PHONY: check-apb-reset check-apb-reset-selftest
+check-apb-reset:
+	bash scripts/check_apb_reset.sh rtl $(CHECKS)/apb_reset
+
+# Two faults of the weight load (tests/cases/apb_reset), each on a copy of the RTL, must fail the
+# check with the line that each one causes.
+APB_RESET_FAULTS := arming_kept:probe_after_the_resend_was_loaded open_load_closed:neither_loaded_nor_dropped
+check-apb-reset-selftest:
+	@failed=0; \
+	for entry in $(APB_RESET_FAULTS); do \
+	  name=$${entry%%:*}; line=$$(echo $${entry##*:} | tr _ ' '); work=$(CHECKS)/apb_reset_bad/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -R rtl $$work/rtl; \
+	  if ! patch --batch --fuzz=0 -s -p1 -d $$work < tests/cases/apb_reset/$$name.patch; then \
+	    echo "$$name: the patch does not apply"; failed=1; continue; fi; \
+	  bash scripts/check_apb_reset.sh $$work/rtl $$work/run > $$work/check.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$$name: NOT caught, see $$work/check.log"; failed=1; \
+	  elif grep -q "^APB RESET FAIL wload q [0-9]*: $$line: " $$work/run/apb_reset.log \
+	    && grep -q '^APB RESET FAIL: [1-9][0-9]* errors$$' $$work/run/apb_reset.log; then \
+	    echo "$$name: caught, $$(grep -c "^APB RESET FAIL wload q [0-9]*: $$line: " $$work/run/apb_reset.log) points with $$line"; \
+	  else \
+	    echo "$$name: fails for another cause, see $$work/check.log"; failed=1; fi; \
+	done; exit $$failed
+
 # The FP32 adder of the score unit alone, against the model's sums of +0 and normal operands, and
 # the same run on the adder with the hidden bit of survivor 17 (tests/cases/mutants), which must fail.
 .PHONY: check-fp32-adder check-fp32-adder-selftest
@@ -326,6 +351,7 @@ early: $(BUILD)/placed.def
 # they are (make -o), so that no two steps rebuild or restamp one. Each step runs whatever the
 # others do, prints its time, and any failure fails the whole.
 CI_FUNCTION := test-model function check-reset check-reset-selftest check-gating check-gating-selftest \
+  check-apb-reset check-apb-reset-selftest \
   check-fp32-adder check-fp32-adder-selftest formal-survivors formal-clock-control
 CI_PLACE := place
 CI_PLACED_CHECKS := picture early check-floorplan check-selftest
@@ -363,7 +389,7 @@ ci:
 # 36 GB (record Release 1.1).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 10
-OWN_CHECKS := check-floorplan check-scan check-reset check-gating check-scan-reset check-clock check-rules check-read-wires \
+OWN_CHECKS := check-floorplan check-scan check-reset check-gating check-apb-reset check-scan-reset check-clock check-rules check-read-wires \
   check-routed hold-split eco-trial
 
 .PHONY: signoff

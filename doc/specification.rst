@@ -1167,6 +1167,14 @@ than 2.3% of its outputs, and the masks have a spread of 44 LSB with 0.3% at eac
      - biases that only fit through the bias shift, gates driven to their limits, an accumulator that wraps, and
        exponentials that underflow
 
+The APB reset is also run against a core-bound write that is still crossing to the core (``make
+check-apb-reset``). A WLOAD_ADDR write is followed after 0 to 63 ``clk`` cycles by a weight packet of 2 word pairs,
+and ``presetn`` falls as the packet is taken. A CTRL write of ENABLE = 1 meets a feature frame that waits at the
+port in the same way. Each point must end in one of the outcomes that the interface specification gives (section
+Resets, APB reset), with the weight macros compared word for word against their contents before the point, and
+each sweep must reach both outcomes. The check runs on two faults of the weight load as well and must fail on
+each (tests/cases/apb_reset).
+
 Root clock gate
 ---------------
 
