@@ -518,14 +518,16 @@ APB reset (``presetn``)
        take their reset values. A CTRL, COMMAND or WLOAD_ADDR write whose request has reached the core may already
        be applied there. A CLEAR_STATE is then carried out. ENABLE = 1 holds until the core sees the reset, so
        feature beats may be taken and a frame may start, which finishes and sends its mask. A WLOAD_ADDR write arms
-       a load, so a packet whose first beat is taken before the core sees the reset is loaded from that address and
-       runs on to its ``wload_tlast``.
+       a load, so a packet whose first beat is taken by the edge at which the core sees the reset is loaded from that
+       address and runs on to its ``wload_tlast``.
    * - ``apb_prdata``
      - 0 after reset, valid only with ``apb_pready``
    * - streams
-     - the core drops its copy of ENABLE, so a frame in progress finishes and sends its mask, and no new frame
-       starts. The load arming is cleared and an open load runs on to ``wload_tlast``. ``feat_tready`` and
-       ``wload_tready`` are low until the resend is applied, after which the register values (ENABLE = 0) hold.
+     - the core sees the reset at the third or fourth ``clk`` edge after ``presetn`` falls. It then drops its copy
+       of ENABLE, so a frame in progress finishes and sends its mask, and no new frame starts. The load arming is
+       cleared, and an open load, or a packet that is being dropped, runs on to ``wload_tlast``. ``feat_tready``
+       and ``wload_tready`` can take a beat up to that edge, and are low after it until the resend is applied,
+       after which the register values (ENABLE = 0) hold.
 
 CTRL, WLOAD_ADDR and ERRORS read 0 after the reset. Error events not yet reported are lost. The core's counters
 and state are not cleared.

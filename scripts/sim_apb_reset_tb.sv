@@ -32,9 +32,8 @@ module sim_apb_reset_tb;
   localparam int FEATURE_BEATS = 8;
   localparam int MASK_BEATS = 16;
 
-  // presetn reaches the core through a synchronizer, 2 to 3 clk cycles after the pin falls. One more
-  // cycle of margin covers the register between it and the arming, so a first beat taken more than
-  // 4 cycles after the fall meets a core that has seen the reset.
+  // The core sees presetn at the third or fourth clk edge after the pin falls, so a first beat taken
+  // more than 4 cycles after the fall meets a core that has seen the reset.
   localparam int LATE_CYCLES = 4;
 
   // An error bit is set within 12 pclk cycles of the event, and two more cover the read that follows.
