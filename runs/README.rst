@@ -229,6 +229,15 @@ includes the 16 macros.
      - 0
      - 85,424 synthesized, 4,239 hold cells
      - 66%
+   * - Z draws 2 and 3 (commit 4679f36, ``make gds PLACE_SEED=2`` and ``3``; release 1.3's scripts)
+     - detailed route, GDS, clock report (FAIL on both)
+     - +4.6 and +11.0 after routing
+     - 0
+     - +8.8 and +9.0
+     - none on real tracks
+     - 0
+     - 85,424 synthesized, 5,102 and 3,682 hold cells
+     - not read
 
 Records of the runs that decided something:
 
@@ -253,3 +262,4 @@ Records of the runs that decided something:
 * `Threshold-voltage swap at the first placement <vt_swap_first_placement.rst>`_
 * `Clock tree of release 1.3 <clock_tree_1_3.rst>`_
 * `Release 1.3: make signoff, power, the release run, placement and DRC draws, hand-off <release_1_3.rst>`_
+* `Clock tree over the placement draws <clock_tree_draws.rst>`_
