@@ -373,3 +373,17 @@ GDS checksum:
 The four new steps take seconds. On 3ccd5fd the sign-off's function step first stopped at once because a run of
 ``.ci/run`` started earlier in the same folder had left files in its output folder; the folder was cloned again
 and that run is the one timed.
+
+A clean clone of commit 1422a2b, whose function lane now holds the APB reset check and its self-test, passed every
+step in 15 min 47 s alone on the machine, with an empty HOME and the release's GDS checksum. Placement took 207 s,
+so the machine was faster again than the one above:
+
+.. code-block:: text
+
+   place                        PASS   207 s
+   gds                          PASS   376 s
+   early                        PASS   401 s
+   check-apb-reset              PASS     0 s
+   check-apb-reset-selftest     PASS     2 s
+   12 passed, 0 failed, 454 s
+   function lane exit 0, place exit 0, placed lane exit 0, build exit 0, checks exit 0
