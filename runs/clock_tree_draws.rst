@@ -75,7 +75,9 @@ Seed 2's core tree has one more buffer level on most sinks. Counted from the roo
    committed  5 buffers and 3 gates: 8,192 sinks; 6 and 2: 2,660; 7 and 3: 2,288
    seed 2     6 buffers and 3 gates: 8,272 sinks; 7 and 2: 3,406; 7 and 3: 2,288; 8 and 2: 2,112
 
-Its core registers' mean arrival at SS is 374.2 ps against 351.6 ps, and its latest core register arrives at
+The 55 clock gates that most sinks sit behind lie one level deeper, at the sixth cell from the root gate against
+the fifth. The first cell of the branch beside the frame gate is a BUFx4 that drives a single BUFx24 next to it,
+where the committed draw has a BUFx8 with two loads. Its core registers' mean arrival at SS is 374.2 ps against 351.6 ps, and its latest core register arrives at
 388.0 ps, so the core alone is over the insertion limit, whatever the always-on branch does. Seed 3's core tree is
 as shallow as the committed draw's (mean 357.4 ps), and its misses are the always-on branch's.
 
