@@ -525,9 +525,9 @@ APB reset (``presetn``)
    * - streams
      - the core sees the reset at the third or fourth ``clk`` edge after ``presetn`` falls. It then drops its copy
        of ENABLE, so a frame in progress finishes and sends its mask, and no new frame starts. The load arming is
-       cleared, and an open load, or a packet that is being dropped, runs on to ``wload_tlast``. ``feat_tready``
-       and ``wload_tready`` can take a beat up to that edge, and are low after it until the resend is applied,
-       after which the register values (ENABLE = 0) hold.
+       cleared, and an open load, or a packet that is being dropped, runs on to ``wload_tlast``. Both streams can
+       take a beat up to that edge. ``feat_tready`` and ``wload_tready`` are low after it until the resend is
+       applied, after which the register values (ENABLE = 0) hold.
 
 CTRL, WLOAD_ADDR and ERRORS read 0 after the reset. Error events not yet reported are lost. The core's counters
 and state are not cleared.
