@@ -528,3 +528,21 @@ runs/signoff.csv came out with the same 14 figures as run Z, so the file did not
 The clone stood outside the project's workspace, where the sign-off finds no locked copy, so its lock check was
 not applicable there. ``signoff lock`` in the workspace passed on the same commit (none of the 12 locked files
 missing or changed).
+
+A clean clone of commit 1422a2b, which adds the APB reset check to the own scripts and changes no flow script, ran
+``make signoff`` alone in 55 min 46 s. It gave run Z's GDS again, SIGNOFF PASS and every own script passing, and
+runs/signoff.csv again came out unchanged:
+
+.. code-block:: text
+
+   gds                          PASS   664 s
+   check-apb-reset              PASS     1 s
+   check-clock                  PASS   158 s
+   12 passed, 0 failed, 275 s
+   PASS  slack        36 of 36 items passed, 1039 s
+   PASS  drc          3 of 3 items passed, 1486 s
+   PASS  routing      6 of 6 items passed, 2302 s
+   SIGNOFF PASS penticton: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   build exit 0, own scripts exit 0, sign-off exit 0
+
+``signoff lock`` in the workspace passed afterwards (none of the 12 locked files missing or changed).
