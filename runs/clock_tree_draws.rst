@@ -118,8 +118,9 @@ placement estimates unless marked routed.
 
 With the slew aim of 40 ps the committed draw ends routing at -50.9 ps of setup and -4.5 ns of TNS, and after the
 setup ECO its worst path, at -30.2 ps, runs from ``wload_tvalid`` to the enable of the clock gate of
-``u_weight_load.g_bank[3]``. Those gates sit high in the always-on branch, and their input budget is the one that
-the 1.3 flow already needed a setup ECO for. The always-on branch therefore
+``u_weight_load.g_bank[3]``. That gate's clock pin arrives at 230.9 ps, 145 ps before the 376.2 ps from which the
+port's budget counts, because it drives a deep subtree of bank registers. Those gates sit high in the always-on
+branch, and their input budget is the one that the 1.3 flow already needed a setup ECO for. The always-on branch therefore
 has to track the core and keep its gates late enough for the 475 ps input delay at the same time, and a change to
 the builder's settings alone did not do both on any trial.
 
